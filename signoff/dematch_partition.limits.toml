@@ -1,0 +1,37 @@
+# Limits of the dematcher partition (one of four copies in the slice)
+
+kind = "block"
+kit = "asap7"
+
+# Ceiling: twice the partition's own estimate of 24,000 cells
+cells = 48000
+
+# Partition share of the slice's static drop at workload power
+[limits]
+ir_drop_pct = 0.4
+
+# Partition routing on M1 to M6
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# SRAM power estimate, every access cycle counted
+[power]
+corner = "SS"
+macro_mw.fakeregfile_128x64 = 2.0
+macro_mw.fakeregfile_32x46 = 2.0
+macro_mw.fakeregfile_64x64 = 2.0
+
+# Core clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func", "capture", "bist"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+# Shift phase of this partition's group
+[[timing.clock]]
+name = ["shift_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]

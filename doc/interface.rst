@@ -337,7 +337,10 @@ Beats sampled at edges r and r + 1 are ignored. The first beat that the slice
 can accept is sampled at edge r + 2; it may be a data beat or a header beat.
 
 ``test_rst_n`` resets only the shift clock generator. It has no effect on
-traffic, records or latency, in any mode.
+traffic, records or latency, in any mode. It is synchronized by two
+``test_clk`` stages, so ``test_clk`` must run while it is low. Assert it only
+with the ring parked, because a reset during a rotation cuts the pulses in
+progress.
 
 No record is emitted for a block that was in flight at a reset, and
 ``out_valid`` stays low after a reset until the first record of a new block.
@@ -347,13 +350,15 @@ Memory BIST
 -----------
 
 The memory BIST controller tests all 14 SRAMs with March C- (up w0; up r0 w1;
-up r1 w0; down r0 w1; down r1 w0; up r0) once with a solid background and once
-with a checkerboard background (bit i of the word at address a is i xor a,
-taken modulo 2). ``bist_start`` is asynchronous and synchronized to ``clk``.
+up r1 w0; down r0 w1; down r1 w0; up r0) once with a checkerboard background
+(bit i of the word at address a is i xor a, taken modulo 2) and then once with
+a solid background, so that every SRAM holds zeros at the end of a run.
+``bist_start`` is asynchronous and synchronized to ``clk``.
 
 1. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_fail`` and
-   starts a run. Input beats are ignored from the first edge of the run.
-2. The run takes at most 12,000 cycles. The data path is held in the same
+   starts a run. Input beats are ignored from the first edge of the run. A
+   rising edge during a run, or while ``rst_n`` is low, is ignored.
+2. The run takes at most 12,000 cycles (5,142 in this design). The data path is held in the same
    state as under ``rst_n`` throughout.
 3. At the end, ``bist_done`` rises and ``bist_fail`` shows whether any SRAM
    failed. The data path is then released exactly as after ``rst_n``, and the
@@ -425,10 +430,12 @@ with every phase low. Drive a scan load as follows:
 
 1. With ``clk`` low and the ring parked, set ``test_mode`` and then
    ``scan_en`` high.
-2. Raise ``test_shift``. It is synchronized by two ``test_clk`` stages, and the
-   ring starts on the third rising edge of ``test_clk`` at which it is sampled
-   high. From then on every five ``test_clk`` cycles (10 ns) give each group
-   exactly one shift clock pulse, 4 ns high, group 0 first.
+2. Raise ``test_shift``. It is synchronized by two ``test_clk`` stages.
+   With the ring parked and ``test_shift`` low for the two edges before,
+   group 0 rises at the second rising edge of ``test_clk`` after the one that
+   first samples ``test_shift`` high. From then on every five ``test_clk``
+   cycles (10 ns) give each group exactly one shift clock pulse, 4 ns high,
+   group 0 first.
 3. Lower ``test_shift`` to end the shift. The ring finishes the pulses of the
    rotation in progress, so every group gets the same number of pulses, and
    parks. Count 12 ``test_clk`` cycles after lowering ``test_shift`` before the
@@ -438,8 +445,10 @@ with every phase low. Drive a scan load as follows:
 
 ``scan_en`` and ``test_mode`` select each group's clock in a clock multiplexer
 ahead of its tree, so they must change only with ``clk`` low and the ring
-parked. In test mode the SRAM read ports return the value last presented to
-their write data, so that logic behind an SRAM is observable in capture.
+parked. In test mode every SRAM returns on its read data the word that is present on
+its write data in the same cycle, so that logic behind an SRAM is observable
+in capture. A scan load clocks the SRAMs with arbitrary enables, so after scan
+test, as after power-up, the SRAM contents are unknown.
 
 Partition ports
 ---------------

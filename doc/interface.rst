@@ -561,13 +561,17 @@ cycle.
 Partition timing contract
 -------------------------
 
-If a block's last word is sampled at edge t, its result is complete in the
-output bit queue by edge t + 534. The top samples ``res_req`` for that block
+If a block's last word is sampled at edge t, its result is complete by edge
+t + 534. The top samples ``res_req`` for that block
 at edge t + 536. With ``res_req`` sampled at edge q, ``res_valid`` is high for
 the four cycles driven from edges q + 3 to q + 6, with words 0 to 3 of the
 block's data bits on ``res_data``. Words at and beyond ceil(k/64) are zero, the
 bits above k in the last word are zero, and every word is zero when
-``res_misfit`` is high. Requests come in block order, one per block.
+``res_misfit`` is high. ``res_data``, ``res_k`` and ``res_misfit`` are zero
+while ``res_valid`` is low. Requests come in block order, one per block.
+
+The partition accepts ``blk_*`` and ``cfg_*`` items sampled from the edge after
+the first edge at which ``rst_n`` is sampled high.
 
 The top drives ``blk_*`` and ``cfg_*`` from registers, and samples ``res_*``
 into registers, so every partition port has a full cycle less the budgets in
@@ -583,5 +587,6 @@ a read, has bit i equal to ``bist_data[0]`` xor (``bist_data[1]`` and (i xor
 ``bist_addr``) taken modulo 2). A command whose address lies beyond an SRAM's
 depth (128, 32 or 64 words) is ignored by that SRAM. Each collar compares the
 read data with the expected value and sets its fail flag on a mismatch. The
-flags are valid 8 cycles after the last command, hold while ``bist_mode`` is
-high and are cleared while it is low.
+flags are valid from the tenth edge after the last command is sampled at the
+partition ports, hold while ``bist_mode`` is high and are cleared while it is
+low.

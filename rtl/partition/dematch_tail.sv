@@ -1,0 +1,205 @@
+// Engine tail unit
+
+module dematch_tail (
+  input  logic        clk,
+  input  logic        rst,
+
+  // End state, held by the engine until its next block ends
+  input  logic        start,
+  input  logic [15:0] range_value,
+  input  logic [15:0] window,
+  input  logic [63:0] partial,
+  input  logic [7:0]  count,
+  input  logic        skip,
+  input  logic        lead_valid,
+  input  logic [7:0]  lead,
+  input  logic [7:0]  k,
+  input  logic [3:0]  region,
+  input  logic        misfit,
+
+  // Region flags
+  output logic        flag_valid,
+  output logic [3:0]  flag_region,
+  output logic [7:0]  flag_k,
+  output logic        flag_misfit,
+
+  // Words, taken by the write port in the cycle they are offered
+  output logic        write_valid,
+  output logic [5:0]  write_address,
+  output logic [63:0] write_data,
+
+  // Carry marks
+  output logic        mark_valid,
+  output logic [3:0]  mark_region,
+  output logic [2:0]  mark_clear,
+  output logic [2:0]  mark_set,
+  output logic [7:0]  mark_lead
+);
+
+  // Write the region flags at once
+  assign flag_valid = start;
+  assign flag_region = region;
+  assign flag_k = k;
+  assign flag_misfit = misfit;
+
+  // -------------------------------------------------------------------------
+  // Final rule: round the window up at the cut or keep the floor
+  // -------------------------------------------------------------------------
+
+  logic [8:0]  remaining;
+  logic [4:0]  cut;
+  logic [16:0] cut_unit;
+  logic [16:0] cut_mask;
+
+  // Bits of u still owed, counted from the window's top bit
+  assign remaining = 9'(k) - 9'(count) + (skip ? 9'd1 : 9'd0);
+  assign cut = 5'd16 - 5'(remaining);
+  assign cut_unit = 17'd1 << cut;
+  assign cut_mask = cut_unit - 17'd1;
+
+  logic        a_active;
+  logic        a_rounding;
+  logic [16:0] a_unit;
+  logic [16:0] a_remainder;
+  logic [16:0] a_base;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      a_active <= 1'b0;
+    end else begin
+      a_active <= start && !misfit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_rounding <= (remaining < 9'd16);
+    a_unit <= cut_unit;
+    a_remainder <= {1'b0, window} & cut_mask;
+    a_base <= {1'b0, window} & ~cut_mask;
+  end
+
+  logic [16:0] distance;
+  logic        round_up;
+  logic [16:0] rounded;
+
+  assign distance = a_unit - a_remainder;
+  assign round_up = a_rounding && (a_remainder != 17'd0) && (distance < {1'b0, range_value});
+  assign rounded = a_base + a_unit;
+
+  logic        b_active;
+  logic [15:0] b_value;
+  logic        b_flip;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      b_active <= 1'b0;
+    end else begin
+      b_active <= a_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_value <= round_up ? rounded[15:0] : window;
+    b_flip <= round_up && rounded[16] && lead_valid;
+  end
+
+  // -------------------------------------------------------------------------
+  // Remaining words: partial word, window bits, zeros
+  // -------------------------------------------------------------------------
+
+  logic [1:0]  lead_word;
+  logic [5:0]  lead_position;
+  logic [1:0]  first_word;
+  logic [5:0]  position;
+  logic [2:0]  word_end;
+  logic [5:0]  flip_low;
+  logic [63:0] flip_mask;
+  logic [15:0] value_bits;
+  logic [15:0] data_bits;
+  logic [7:0]  room;
+  logic [15:0] visible_mask;
+  logic [79:0] placed;
+
+  assign lead_word = lead[7:6];
+  assign lead_position = lead[5:0];
+  assign first_word = count[7:6];
+  assign position = count[5:0];
+  assign word_end = 3'((9'(k) + 9'd63) >> 6);
+
+  assign flip_low = (lead_word == first_word) ? lead_position : 6'd0;
+  assign flip_mask = b_flip ? ((~64'd0 << flip_low) & ~(~64'd0 << position)) : 64'd0;
+
+  for (genvar i = 0; i < 16; i++) begin : g_value
+    assign value_bits[i] = b_value[15-i];
+  end
+
+  assign data_bits = skip ? {1'b0, value_bits[15:1]} : value_bits;
+  assign room = k - count;
+  assign visible_mask = (room >= 8'd16) ? 16'hffff : 16'((17'd1 << room[3:0]) - 17'd1);
+  assign placed = {16'd0, partial ^ flip_mask} | (80'(data_bits & visible_mask) << position);
+
+  logic        c_active;
+  logic [63:0] c_word0;
+  logic [15:0] c_word1;
+  logic [2:0]  c_index;
+  logic [2:0]  c_end;
+  logic [3:0]  c_region;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_active <= 1'b0;
+      mark_valid <= 1'b0;
+    end else begin
+      if (b_active) begin
+        c_active <= (3'(first_word) < word_end);
+      end else if (c_active && (c_index + 3'd1 == c_end)) begin
+        c_active <= 1'b0;
+      end
+      mark_valid <= b_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_active) begin
+      c_word0 <= placed[63:0];
+      c_word1 <= placed[79:64];
+      c_index <= 3'(first_word);
+      c_end <= word_end;
+      c_region <= region;
+    end else if (c_active) begin
+      c_index <= c_index + 3'd1;
+    end
+  end
+
+  // Mark the written run words that the final carry flips, clear the rest
+  always_ff @(posedge clk) begin
+    mark_region <= region;
+    mark_lead <= lead;
+    for (int w = 0; w < 3; w++) begin
+      mark_set[w] <= b_flip && (2'(w) >= lead_word) && (2'(w) < first_word);
+      mark_clear[w] <= (2'(w) >= first_word) && (3'(w) < word_end);
+    end
+  end
+
+  // Offer one word per cycle
+  assign write_valid = c_active;
+  assign write_address = {c_region, c_index[1:0]};
+
+  always_comb begin
+    if (c_index == 3'(first_word)) begin
+      write_data = c_word0;
+    end else if (c_index == 3'(first_word) + 3'd1) begin
+      write_data = {48'd0, c_word1};
+    end else begin
+      write_data = 64'd0;
+    end
+  end
+
+  // Check that a carry out of the window has an open run to reach
+  always_ff @(posedge clk) begin
+    if (!rst && a_active && remaining != 9'd0) begin
+      assert (!(round_up && rounded[16] && (skip || !lead_valid)));
+    end
+  end
+
+endmodule

@@ -162,7 +162,9 @@ as the arithmetic below defines, but such blocks are no longer unique.
 
 The schedule assigns profiles to blocks. It is a list of up to 32 profile
 indices and a length from 1 to 32. A schedule pointer steps once per block,
-at the block's last beat, and wraps to 0 at the configured length. Block n uses
+at the block's last beat, and wraps to 0 at the configured length. If the
+pointer stands at or beyond a new, shorter length, the next block still uses
+the entry at the pointer, and the pointer then returns to 0. Block n uses
 the profile whose index stands at the schedule pointer when its last beat is
 accepted. A reset clears the schedule pointer, sets the length to 1 and every
 schedule entry to 0.
@@ -223,9 +225,11 @@ The check beat carries ``in_sign`` = 16'h3CA5 and, on ``in_label``, the
 bitwise inverse of the XOR of the ``in_label`` values of the header and payload
 beats. Payload beats may carry any ``in_sign``.
 
-A packet is dropped, with no effect, when its check beat is wrong, its header
-has an unknown opcode, a length that differs from the table, nonzero reserved
-bits, or a schedule length outside 1 to 32. A data beat inside a packet ends
+A header opens a packet of 1 + ``in_label[7:4]`` + 1 beats, whatever its
+opcode and reserved bits. The packet is dropped at its last beat, with no
+effect, when its check beat is wrong, its header has an unknown opcode, a
+length that differs from the table, nonzero reserved bits, or a schedule
+length outside 1 to 32. A data beat inside a packet ends
 the packet, which is dropped, and is itself taken as a data beat. A header beat
 inside a packet is taken as a payload or check beat of the open packet.
 
@@ -330,7 +334,9 @@ stages. Let edge a be the first rising edge at which ``rst_n`` is sampled low.
 From edge a + 3 on, ``out_valid`` is low. Every block in flight, every partial
 block and every record not yet emitted is discarded, and the block number, the
 partition and schedule pointers, the schedule and the merge's counters are
-cleared. ``rst_n`` must stay low for at least 4 edges.
+cleared. ``rst_n`` must stay low for at least 4 edges. A packet whose check beat is
+sampled before edge a takes effect, and one whose check beat is sampled at
+edge a or later has none.
 
 Let edge r be the first rising edge at which ``rst_n`` is sampled high again.
 Beats sampled at edges r and r + 1 are ignored. The first beat that the slice
@@ -356,13 +362,17 @@ a solid background, so that every SRAM holds zeros at the end of a run.
 ``bist_start`` is asynchronous and synchronized to ``clk``.
 
 1. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_fail`` and
-   starts a run. Input beats are ignored from the first edge of the run. A
-   rising edge during a run, or while ``rst_n`` is low, is ignored.
+   starts a run. Let edge b be the first edge at which ``bist_start`` is
+   sampled high. Beats sampled from edge b + 2 on are ignored, and
+   ``out_valid`` is low from edge b + 3. A rising edge during a run, or while
+   ``rst_n`` is low, is ignored.
 2. The run takes at most 12,000 cycles (5,142 in this design). The data path is held in the same
    state as under ``rst_n`` throughout.
 3. At the end, ``bist_done`` rises and ``bist_fail`` shows whether any SRAM
-   failed. The data path is then released exactly as after ``rst_n``, and the
-   composition tables hold zeros.
+   failed. Let edge d be the first edge at which ``bist_done`` is high. Beats
+   sampled at edges d and d + 1 are ignored, and the first beat that can be
+   accepted is sampled at edge d + 2. Block numbers, pointers and the schedule
+   start again as after ``rst_n``, and the composition tables hold zeros.
 
 Both outputs hold until the next rising edge of ``bist_start`` or a reset.
 ``rst_n`` stops a run and clears both outputs. Every SRAM word is overwritten
@@ -571,7 +581,9 @@ bits above k in the last word are zero, and every word is zero when
 while ``res_valid`` is low. Requests come in block order, one per block.
 
 The partition accepts ``blk_*`` and ``cfg_*`` items sampled from the edge after
-the first edge at which ``rst_n`` is sampled high.
+the first edge at which ``rst_n`` is sampled high. A response in progress when
+``rst_n`` falls can continue for up to three cycles, so the top ignores result
+words that it did not request since its last reset.
 
 The top drives ``blk_*`` and ``cfg_*`` from registers, and samples ``res_*``
 into registers, so every partition port has a full cycle less the budgets in

@@ -156,9 +156,11 @@ The slice holds 32 profiles. Each is a 46-bit composition-table word:
      - reserved, stored and ignored
 
 A profile is valid when n0 + n1 + n2 + n3 = 128 (summed without overflow) and
-k is at most 240. The largest k that keeps the dematcher one to one is given by
-the reference model (``max_k``); a larger k up to 240 is accepted and handled
-as the arithmetic below defines, but such blocks are no longer unique.
+k is at most 240. The reference model gives, as ``max_k``, a k up to which the
+dematcher is certainly one to one. It comes from a bound on the widest final
+interval and can be one below the largest such k. A larger k up to 240 is
+accepted and handled as the arithmetic below defines, but such blocks are no
+longer unique.
 
 The schedule assigns profiles to blocks. It is a list of up to 32 profile
 indices and a length from 1 to 32. A schedule pointer steps once per block,
@@ -221,7 +223,8 @@ its payload beats and a check beat, all with ``in_valid`` low. Every beat with
      - 0
      - none
 
-The check beat carries ``in_sign`` = 16'h3CA5 and, on ``in_label``, the
+Payload bits outside the listed fields, and the index field of opcodes 3 and
+4, are ignored. The check beat carries ``in_sign`` = 16'h3CA5 and, on ``in_label``, the
 bitwise inverse of the XOR of the ``in_label`` values of the header and payload
 beats. Payload beats may carry any ``in_sign``.
 
@@ -300,16 +303,17 @@ For each amplitude with label a, in block order:
 4. low = low + lo, R = hi - lo, n(a) = n(a) - 1.
 5. While R < 2^15: R = 2R, low = 2 low, e = e + 1.
 
-Every label still present gets at least 255 units of R, so step 5 shifts at
-most 8 times. After the 128th amplitude, with s = 15 + e - k:
+Every label still present gets at least 256 units of R, so step 5 shifts at
+most 7 times. After the 128th amplitude, with s = 15 + e - k:
 
 - if s <= 0, u = low x 2^-s;
 - otherwise let c = ceil(low / 2^s); if c < 2^k and c x 2^s < low + R, then
   u = c, else u = floor(low / 2^s).
 
-The block's data bits are u as k bits, most significant first. For every
-sequence that the matcher produces from a k-bit input, c lies in the final
-interval and u is that input. The second branch covers sequences that fit the
+The block's data bits are u as k bits, most significant first. When k is at
+most max_k, for every sequence that the matcher produces from a k-bit input,
+c lies in the final interval and u is that input. For a larger k, u is the
+smallest k-bit input whose point lies in the interval. The second branch covers sequences that fit the
 composition but that the matcher never produces (an uncorrectable frame can
 swap two labels), where the interval holds no multiple of 2^-k. The rule keeps
 u within k bits and never changes a data bit that an earlier part of the

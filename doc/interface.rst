@@ -564,6 +564,8 @@ and all sit on the edge that faces the spine.
      - sticky fail flags: bit 0 block queue, bit 1 composition table, bit 2
        output bit queue
 
+Consecutive blocks of one partition arrive at least 32 cycles apart: if the
+last words of blocks m and m+1 are sampled at edges t and t', then t' >= t + 32.
 Block words and table writes share one ordered path: ``blk_valid`` and
 ``cfg_valid`` are never high in the same cycle. The partition's block m is the
 m-th block (from 0 after reset) whose four words it received, the words in

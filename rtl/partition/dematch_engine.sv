@@ -39,8 +39,10 @@ module dematch_engine (
   output logic        tail_start,
   output logic [15:0] tail_range,
   output logic [15:0] tail_window,
+  output logic        tail_capture,
   output logic [63:0] tail_partial,
   output logic [7:0]  tail_count,
+  output logic [7:0]  tail_room,
   output logic        tail_skip,
   output logic        tail_lead_valid,
   output logic [7:0]  tail_lead,
@@ -67,13 +69,15 @@ module dematch_engine (
     assign fetch_request[c] = !label_next_valid[c] && !label_in_flight[c] && !label_next_half[c][3];
     assign fetch_address[7*c+:7] = {label_slot[c], label_next_half[c][2:1]};
 
-    // Load data words
+    // Keep the label after the one in stage 1 in bits 1:0
     always_ff @(posedge clk) begin
       if (phase == 2'(c) && start) begin
-        label_current[c] <= start_labels;
+        label_current[c] <= start_labels >> 2;
         label_slot[c] <= start_slot;
       end else if (phase == 2'(c) && loop_f_valid && loop_f_index[3:0] == 4'd15) begin
         label_current[c] <= label_next[c];
+      end else if (phase == 2'(c) && loop_f_valid) begin
+        label_current[c] <= label_current[c] >> 2;
       end
       if (fetch_return && fetch_return_context == 2'(c)) begin
         label_next[c] <= label_next_half[c][0] ? fetch_data[63:32] : fetch_data[31:0];
@@ -120,19 +124,19 @@ module dematch_engine (
   logic [31:0] loop_prefix;
   logic [23:0] loop_reciprocal;
   logic [1:0]  loop_label;
-  logic [7:0]  loop_f_k;
-  logic [3:0]  loop_f_region;
-  logic        loop_f_bad;
+  logic [14:0] loop_c_lo;
+  logic [14:0] loop_c_hi;
+  logic        loop_amp_next;
 
   // Loop register, boundaries for this turn's range step
   logic        loop_r_go;
-  logic [16:0] loop_f_lo;
-  logic [16:0] loop_f_hi;
+  logic [26:0] loop_f_lo;
+  logic [26:0] loop_f_hi;
   logic        loop_amp_bad;
 
   // Loop register, range side
   logic        loop_r_valid;
-  logic [6:0]  loop_r_index;
+  logic        loop_r_last;
   logic [15:0] loop_range;
   logic [15:0] loop_window;
   logic [63:0] loop_partial;
@@ -151,65 +155,55 @@ module dematch_engine (
   logic        f_valid_in;
   logic [6:0]  f_index_in;
   logic [31:0] prefix_in;
-  logic [7:0]  f_k_in;
-  logic [3:0]  f_region_in;
-  logic        f_bad_in;
   logic [1:0]  label;
   logic [7:0]  prefix [5];
-  logic [7:0]  c_lo;
-  logic [7:0]  c_hi;
+  logic [7:0]  start_c_lo;
+  logic [7:0]  start_c_hi;
   logic [31:0] prefix_next;
-  logic [23:0] reciprocal;
 
   // Select a new block or the circulating one
   assign f_valid_in = start || loop_f_valid;
   assign f_index_in = start ? 7'd0 : loop_f_index;
   assign prefix_in = start ? start_prefix : loop_prefix;
-  assign f_k_in = start ? start_k : loop_f_k;
-  assign f_region_in = start ? start_region : loop_f_region;
-  assign f_bad_in = start ? start_bad : loop_f_bad;
   assign label = start ? start_labels[1:0] : loop_label;
 
-  // Pick the cumulative counts around the label
+  // Pick the cumulative counts around the first label of a block
   assign prefix[0] = 8'd0;
-  assign prefix[1] = prefix_in[7:0];
-  assign prefix[2] = prefix_in[15:8];
-  assign prefix[3] = prefix_in[23:16];
-  assign prefix[4] = prefix_in[31:24];
-  assign c_lo = prefix[3'(label)];
-  assign c_hi = prefix[3'(label)+3'd1];
+  assign prefix[1] = start_prefix[7:0];
+  assign prefix[2] = start_prefix[15:8];
+  assign prefix[3] = start_prefix[23:16];
+  assign prefix[4] = start_prefix[31:24];
+  assign start_c_lo = prefix[3'(start_labels[1:0])];
+  assign start_c_hi = prefix[3'(start_labels[1:0])+3'd1];
 
   // Take the label from its count
   for (genvar j = 1; j <= 4; j++) begin : g_prefix
-    assign prefix_next[8*j-1-:8] = (3'(label) < 3'(j)) ? prefix[j] - 8'd1 : prefix[j];
+    assign prefix_next[8*j-1-:8] = (3'(label) < 3'(j)) ? prefix_in[8*j-1-:8] - 8'd1 : prefix_in[8*j-1-:8];
   end
 
-  // Q(128) = 2^16 starts every block, later entries are looked up a turn ahead
-  assign reciprocal = start ? 24'h010000 : loop_reciprocal;
-
-  logic [31:0] f_lo_sum;
-  logic [31:0] f_lo_carry;
-  logic [31:0] f_hi_sum;
-  logic [31:0] f_hi_carry;
+  logic [32:0] f_lo_sum;
+  logic [32:0] f_lo_carry;
+  logic [32:0] f_hi_sum;
+  logic [32:0] f_hi_carry;
 
   dematch_carry_save_multiplier #(
     .A_WIDTH (24),
-    .B_WIDTH (8)
+    .DIGITS  (5)
   ) u_boundary_lo (
-    .a     (reciprocal),
-    .b     (c_lo),
-    .sum   (f_lo_sum),
-    .carry (f_lo_carry)
+    .a      (loop_reciprocal),
+    .digits (loop_c_lo),
+    .sum    (f_lo_sum),
+    .carry  (f_lo_carry)
   );
 
   dematch_carry_save_multiplier #(
     .A_WIDTH (24),
-    .B_WIDTH (8)
+    .DIGITS  (5)
   ) u_boundary_hi (
-    .a     (reciprocal),
-    .b     (c_hi),
-    .sum   (f_hi_sum),
-    .carry (f_hi_carry)
+    .a      (loop_reciprocal),
+    .digits (loop_c_hi),
+    .sum    (f_hi_sum),
+    .carry  (f_hi_carry)
   );
 
   // Range step inputs
@@ -220,41 +214,38 @@ module dematch_engine (
 
   dematch_carry_save_multiplier #(
     .A_WIDTH (16),
-    .B_WIDTH (17)
+    .DIGITS  (9)
   ) u_product_lo (
-    .a     (loop_range),
-    .b     (loop_f_lo),
-    .sum   (lo_sum),
-    .carry (lo_carry)
+    .a      (loop_range),
+    .digits (loop_f_lo),
+    .sum    (lo_sum),
+    .carry  (lo_carry)
   );
 
   dematch_carry_save_multiplier #(
     .A_WIDTH (16),
-    .B_WIDTH (17)
+    .DIGITS  (9)
   ) u_product_hi (
-    .a     (loop_range),
-    .b     (loop_f_hi),
-    .sum   (hi_sum),
-    .carry (hi_carry)
+    .a      (loop_range),
+    .digits (loop_f_hi),
+    .sum    (hi_sum),
+    .carry  (hi_carry)
   );
 
   logic        s1_f_valid;
   logic [6:0]  s1_f_index;
   logic [31:0] s1_prefix;
-  logic [7:0]  s1_f_k;
-  logic [3:0]  s1_f_region;
-  logic        s1_f_bad;
   logic [23:0] s1_f_lo_sum;
   logic [23:0] s1_f_lo_carry;
   logic [23:0] s1_f_hi_sum;
   logic [23:0] s1_f_hi_carry;
   logic        s1_amp_bad;
   logic        s1_r_valid;
-  logic [6:0]  s1_r_index;
-  logic [32:0] s1_lo_sum;
-  logic [32:0] s1_lo_carry;
-  logic [32:0] s1_hi_sum;
-  logic [32:0] s1_hi_carry;
+  logic        s1_r_last;
+  logic [31:0] s1_lo_sum;
+  logic [31:0] s1_lo_carry;
+  logic [31:0] s1_hi_sum;
+  logic [31:0] s1_hi_carry;
   logic [15:0] s1_window;
   logic [63:0] s1_partial;
   logic [7:0]  s1_count;
@@ -275,23 +266,21 @@ module dematch_engine (
     end
   end
 
+  // Q(128) = 2^16 at the first amplitude, so its products need no multiplier
   always_ff @(posedge clk) begin
     s1_f_index <= f_index_in;
     s1_prefix <= prefix_next;
-    s1_f_k <= f_k_in;
-    s1_f_region <= f_region_in;
-    s1_f_bad <= f_bad_in;
-    s1_f_lo_sum <= f_lo_sum[23:0];
-    s1_f_lo_carry <= f_lo_carry[23:0];
-    s1_f_hi_sum <= f_hi_sum[23:0];
-    s1_f_hi_carry <= f_hi_carry[23:0];
-    s1_amp_bad <= (c_lo == c_hi);
+    s1_f_lo_sum <= start ? {start_c_lo, 16'd0} : f_lo_sum[23:0];
+    s1_f_lo_carry <= start ? 24'd0 : f_lo_carry[23:0];
+    s1_f_hi_sum <= start ? {start_c_hi, 16'd0} : f_hi_sum[23:0];
+    s1_f_hi_carry <= start ? 24'd0 : f_hi_carry[23:0];
+    s1_amp_bad <= start ? (start_c_lo == start_c_hi) : loop_amp_next;
 
-    s1_lo_sum <= lo_sum;
-    s1_lo_carry <= lo_carry;
-    s1_hi_sum <= hi_sum;
-    s1_hi_carry <= hi_carry;
-    s1_r_index <= loop_r_index;
+    s1_lo_sum <= lo_sum[31:0];
+    s1_lo_carry <= lo_carry[31:0];
+    s1_hi_sum <= hi_sum[31:0];
+    s1_hi_carry <= hi_carry[31:0];
+    s1_r_last <= loop_r_last;
     s1_window <= loop_window;
     s1_partial <= loop_partial;
     s1_count <= loop_count;
@@ -317,11 +306,11 @@ module dematch_engine (
 
   logic [23:0] boundary_lo;
   logic [23:0] boundary_hi;
+  logic        unused_carry [2];
 
-  logic        unused_carry [5];
-
-  dematch_prefix_adder #(
-    .WIDTH (24)
+  dematch_select_adder #(
+    .WIDTH (24),
+    .BLOCK (8)
   ) u_boundary_lo_adder (
     .a         (s1_f_lo_sum),
     .b         (s1_f_lo_carry),
@@ -330,8 +319,9 @@ module dematch_engine (
     .carry_out (unused_carry[0])
   );
 
-  dematch_prefix_adder #(
-    .WIDTH (24)
+  dematch_select_adder #(
+    .WIDTH (24),
+    .BLOCK (8)
   ) u_boundary_hi_adder (
     .a         (s1_f_hi_sum),
     .b         (s1_f_hi_carry),
@@ -340,75 +330,150 @@ module dematch_engine (
     .carry_out (unused_carry[1])
   );
 
-  logic [31:0] product_lo;
-  logic [31:0] product_hi;
-  logic [15:0] lo;
-  logic [15:0] hi;
+  // Only bits 31:16 of each product are kept. The carries out of the low
+  // halves arrive late, so every upper sum is formed for each carry value
+  // and selected at the end.
+  logic        lo_low_carry;
+  logic        hi_low_carry;
+  logic [15:0] lo_low_unused;
+  logic [15:0] hi_low_unused;
+
+  dematch_select_adder #(
+    .WIDTH (16),
+    .BLOCK (8)
+  ) u_lo_low_adder (
+    .a         (s1_lo_sum[15:0]),
+    .b         (s1_lo_carry[15:0]),
+    .carry_in  (1'b0),
+    .sum       (lo_low_unused),
+    .carry_out (lo_low_carry)
+  );
+
+  dematch_select_adder #(
+    .WIDTH (16),
+    .BLOCK (8)
+  ) u_hi_low_adder (
+    .a         (s1_hi_sum[15:0]),
+    .b         (s1_hi_carry[15:0]),
+    .carry_in  (1'b0),
+    .sum       (hi_low_unused),
+    .carry_out (hi_low_carry)
+  );
+
+  logic [15:0] lo_sum_high;
+  logic [15:0] lo_carry_high;
+  logic [15:0] hi_sum_high;
+  logic [15:0] hi_carry_high;
+
+  assign lo_sum_high = s1_lo_sum[31:16];
+  assign lo_carry_high = s1_lo_carry[31:16];
+  assign hi_sum_high = s1_hi_sum[31:16];
+  assign hi_carry_high = s1_hi_carry[31:16];
+
+  // Narrow the range: hi - lo = hs + hc + ~ls + ~lc + 1 + hi_low + ~lo_low
+  logic [15:0] range_first_sum;
+  logic [15:0] range_first_carry;
+  logic [15:0] range_second_sum;
+  logic [15:0] range_second_carry;
+  logic [15:0] range_plus [3];
+  logic        unused_range_carry [3];
   logic [15:0] range_next;
+
+  assign range_first_sum = hi_sum_high ^ hi_carry_high ^ ~lo_sum_high;
+  assign range_first_carry = {(hi_sum_high[14:0] & hi_carry_high[14:0]) | (hi_sum_high[14:0] & ~lo_sum_high[14:0]) | (hi_carry_high[14:0] & ~lo_sum_high[14:0]), 1'b1};
+  assign range_second_sum = range_first_sum ^ range_first_carry ^ ~lo_carry_high;
+  assign range_second_carry = {(range_first_sum[14:0] & range_first_carry[14:0]) | (range_first_sum[14:0] & ~lo_carry_high[14:0]) | (range_first_carry[14:0] & ~lo_carry_high[14:0]), 1'b0};
+
+  for (genvar t = 0; t < 3; t++) begin : g_range
+    dematch_select_adder #(
+      .WIDTH (16),
+      .BLOCK (8)
+    ) u_range_adder (
+      .a         (range_second_sum),
+      .b         (range_second_carry | 16'(t >= 2)),
+      .carry_in  (1'(t >= 1)),
+      .sum       (range_plus[t]),
+      .carry_out (unused_range_carry[t])
+    );
+  end
+
+  always_comb begin
+    if (hi_low_carry && !lo_low_carry) begin
+      range_next = range_plus[2];
+    end else if (hi_low_carry == lo_low_carry) begin
+      range_next = range_plus[1];
+    end else begin
+      range_next = range_plus[0];
+    end
+  end
+
+  // Move the window: window + lo = window + ls + lc + lo_low. The upper half
+  // of lo may itself carry out, which the window carry must not count.
+  logic [15:0] window_sum;
+  logic [15:0] window_carry_row;
+  logic [15:0] window_plus [2];
+  logic [1:0]  window_plus_carry;
+  logic        lo_high_generate;
+  logic        lo_high_propagate;
+  logic [15:0] lo_high_unused;
+  logic [1:0]  lo_high_carry;
   logic [15:0] window_next;
   logic        window_carry;
 
-  // Add the carry-save products, only bits 31:16 are kept
-  dematch_prefix_adder #(
-    .WIDTH (32)
-  ) u_product_lo_adder (
-    .a         (s1_lo_sum[31:0]),
-    .b         (s1_lo_carry[31:0]),
+  assign window_sum = s1_window ^ lo_sum_high ^ lo_carry_high;
+  assign window_carry_row = {(s1_window[14:0] & lo_sum_high[14:0]) | (s1_window[14:0] & lo_carry_high[14:0]) | (lo_sum_high[14:0] & lo_carry_high[14:0]), 1'b0};
+
+  for (genvar c = 0; c < 2; c++) begin : g_window
+    dematch_select_adder #(
+      .WIDTH (16),
+      .BLOCK (8)
+    ) u_window_adder (
+      .a         (window_sum),
+      .b         (window_carry_row),
+      .carry_in  (1'(c)),
+      .sum       (window_plus[c]),
+      .carry_out (window_plus_carry[c])
+    );
+  end
+
+  dematch_select_adder #(
+    .WIDTH (16),
+    .BLOCK (8)
+  ) u_lo_high_adder (
+    .a         (lo_sum_high),
+    .b         (lo_carry_high),
     .carry_in  (1'b0),
-    .sum       (product_lo),
-    .carry_out (unused_carry[2])
+    .sum       (lo_high_unused),
+    .carry_out (lo_high_generate)
   );
 
-  dematch_prefix_adder #(
-    .WIDTH (32)
-  ) u_product_hi_adder (
-    .a         (s1_hi_sum[31:0]),
-    .b         (s1_hi_carry[31:0]),
-    .carry_in  (1'b0),
-    .sum       (product_hi),
-    .carry_out (unused_carry[3])
-  );
+  assign lo_high_propagate = &(lo_sum_high ^ lo_carry_high);
+  assign lo_high_carry[0] = lo_high_generate;
+  assign lo_high_carry[1] = lo_high_generate || lo_high_propagate;
 
-  assign lo = product_lo[31:16];
-  assign hi = product_hi[31:16];
+  logic        window_top;
+  logic [1:0]  window_carry_plus;
 
-  // Narrow the range and move the window
-  dematch_prefix_adder #(
-    .WIDTH (16)
-  ) u_range_adder (
-    .a         (hi),
-    .b         (~lo),
-    .carry_in  (1'b1),
-    .sum       (range_next),
-    .carry_out (unused_carry[4])
-  );
-
-  dematch_prefix_adder #(
-    .WIDTH (16)
-  ) u_window_adder (
-    .a         (s1_window),
-    .b         (lo),
-    .carry_in  (1'b0),
-    .sum       (window_next),
-    .carry_out (window_carry)
-  );
+  assign window_top = (s1_window[15] & lo_sum_high[15]) | (s1_window[15] & lo_carry_high[15]) | (lo_sum_high[15] & lo_carry_high[15]);
+  assign window_carry_plus[0] = window_top ^ window_plus_carry[0] ^ lo_high_carry[0];
+  assign window_carry_plus[1] = window_top ^ window_plus_carry[1] ^ lo_high_carry[1];
+  assign window_next = lo_low_carry ? window_plus[1] : window_plus[0];
+  assign window_carry = lo_low_carry ? window_carry_plus[1] : window_carry_plus[0];
 
   logic        s2_f_valid;
   logic [6:0]  s2_f_index;
   logic [31:0] s2_prefix;
-  logic [7:0]  s2_f_k;
-  logic [3:0]  s2_f_region;
-  logic        s2_f_bad;
   logic        s2_amp_bad;
   logic [16:0] s2_f_lo;
   logic [16:0] s2_f_hi;
   logic        s2_r_valid;
-  logic [6:0]  s2_r_index;
+  logic        s2_r_last;
   logic [15:0] s2_range;
   logic [15:0] s2_window;
   logic        s2_carry;
   logic [63:0] s2_partial;
   logic [7:0]  s2_count;
+  logic [7:0]  s2_room;
   logic        s2_skip;
   logic        s2_lead_valid;
   logic [7:0]  s2_lead;
@@ -429,19 +494,17 @@ module dematch_engine (
   always_ff @(posedge clk) begin
     s2_f_index <= s1_f_index;
     s2_prefix <= s1_prefix;
-    s2_f_k <= s1_f_k;
-    s2_f_region <= s1_f_region;
-    s2_f_bad <= s1_f_bad;
     s2_amp_bad <= s1_amp_bad;
     s2_f_lo <= boundary_lo[23:7];
     s2_f_hi <= boundary_hi[23:7];
 
-    s2_r_index <= s1_r_index;
+    s2_r_last <= s1_r_last;
     s2_range <= range_next;
     s2_window <= window_next;
     s2_carry <= window_carry;
     s2_partial <= s1_partial;
     s2_count <= s1_count;
+    s2_room <= s1_k - s1_count;
     s2_skip <= s1_skip;
     s2_lead_valid <= s1_lead_valid;
     s2_lead <= s1_lead;
@@ -482,15 +545,10 @@ module dematch_engine (
   logic        drop;
   logic [7:0]  data_bits;
   logic [3:0]  data_count;
-  logic [7:0]  room;
   logic [3:0]  visible_count;
-  logic [7:0]  visible_mask;
   logic [7:0]  zero_bits;
   logic        zero_found;
   logic [2:0]  zero_index;
-  logic [6:0]  end_position;
-  logic        next_lead_valid;
-  logic [7:0]  next_lead;
 
   assign lead_word = s2_lead[7:6];
   assign lead_position = s2_lead[5:0];
@@ -508,10 +566,7 @@ module dematch_engine (
   assign data_count = shift - (drop ? 4'd1 : 4'd0);
 
   // Keep only bits below k
-  assign room = s2_k - s2_count;
-  assign visible_count = (room < 8'(data_count)) ? room[3:0] : data_count;
-  assign visible_mask = 8'((9'd1 << visible_count) - 9'd1);
-  assign end_position = 7'(current_position) + 7'(visible_count);
+  assign visible_count = (s2_room < 8'(data_count)) ? s2_room[3:0] : data_count;
 
   // Find the newest zero, the lead of the open run
   assign zero_bits = ~data_bits & 8'((9'd1 << data_count) - 9'd1);
@@ -527,42 +582,31 @@ module dematch_engine (
     end
   end
 
-  always_comb begin
-    if (zero_found) begin
-      next_lead_valid = (8'(zero_index) < room);
-      next_lead = s2_count + 8'(zero_index);
-    end else begin
-      next_lead_valid = s2_lead_valid && !s2_carry;
-      next_lead = s2_lead;
-    end
-  end
-
   logic        s3_f_valid;
   logic [6:0]  s3_f_index;
   logic [31:0] s3_prefix;
-  logic [7:0]  s3_f_k;
-  logic [3:0]  s3_f_region;
-  logic        s3_f_bad;
+  logic [3:0]  s3_label_empty;
   logic        s3_amp_bad;
   logic [16:0] s3_f_lo;
   logic [16:0] s3_f_hi;
   logic        s3_r_valid;
-  logic [6:0]  s3_r_index;
+  logic        s3_r_last;
   logic [15:0] s3_range;
   logic [15:0] s3_window;
   logic [63:0] s3_partial;
-  logic [7:0]  s3_inserted;
-  logic        s3_complete;
+  logic [7:0]  s3_data_bits;
+  logic [3:0]  s3_visible;
   logic [7:0]  s3_count;
-  logic [7:0]  s3_next_count;
+  logic [7:0]  s3_room;
   logic        s3_next_skip;
-  logic        s3_lead_valid;
+  logic        s3_zero_found;
+  logic [2:0]  s3_zero_index;
+  logic        s3_lead_kept;
   logic [7:0]  s3_lead;
   logic [7:0]  s3_k;
   logic [3:0]  s3_region;
   logic        s3_misfit;
   logic [2:0]  s3_mark_set;
-  logic [7:0]  s3_mark_lead;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -577,28 +621,30 @@ module dematch_engine (
   always_ff @(posedge clk) begin
     s3_f_index <= s2_f_index;
     s3_prefix <= s2_prefix;
-    s3_f_k <= s2_f_k;
-    s3_f_region <= s2_f_region;
-    s3_f_bad <= s2_f_bad;
+    s3_label_empty[0] <= (s2_prefix[7:0] == 8'd0);
+    for (int j = 1; j < 4; j++) begin
+      s3_label_empty[j] <= (s2_prefix[8*j+:8] == s2_prefix[8*j-8+:8]);
+    end
     s3_amp_bad <= s2_amp_bad;
     s3_f_lo <= s2_f_lo;
     s3_f_hi <= s2_f_hi;
 
-    s3_r_index <= s2_r_index;
+    s3_r_last <= s2_r_last;
     s3_range <= s2_range << shift;
     s3_window <= s2_window << shift;
     s3_partial <= s2_partial ^ flip_mask;
-    s3_inserted <= data_bits & visible_mask;
-    s3_complete <= end_position[6];
+    s3_data_bits <= data_bits;
+    s3_visible <= visible_count;
     s3_count <= s2_count;
-    s3_next_count <= s2_count + 8'(visible_count);
+    s3_room <= s2_room;
     s3_next_skip <= s2_skip && !drop;
-    s3_lead_valid <= next_lead_valid;
-    s3_lead <= next_lead;
+    s3_zero_found <= zero_found;
+    s3_zero_index <= zero_index;
+    s3_lead_kept <= s2_lead_valid && !s2_carry;
+    s3_lead <= s2_lead;
     s3_k <= s2_k;
     s3_region <= s2_region;
     s3_misfit <= s2_misfit;
-    s3_mark_lead <= s2_lead;
     for (int w = 0; w < 3; w++) begin
       s3_mark_set[w] <= flip && (2'(w) >= lead_word) && (2'(w) < current_word);
     end
@@ -608,15 +654,29 @@ module dematch_engine (
   // Stage 4: bit packing, completed words, block start of the range side
   // -------------------------------------------------------------------------
 
+  logic [6:0]  end_position;
+  logic        complete;
+  logic [7:0]  next_count;
+  logic [7:0]  next_lead;
+  logic        next_lead_valid;
+  logic [7:0]  inserted;
   logic [71:0] placed;
   logic [63:0] next_partial;
   logic        last_step;
   logic        range_start;
 
+  // Advance the bit count and the lead of the open run
+  assign end_position = 7'(s3_count[5:0]) + 7'(s3_visible);
+  assign complete = end_position[6];
+  assign next_count = s3_count + 8'(s3_visible);
+  assign next_lead = s3_zero_found ? s3_count + 8'(s3_zero_index) : s3_lead;
+  assign next_lead_valid = s3_zero_found ? (8'(s3_zero_index) < s3_room) : s3_lead_kept;
+
   // Pack the new bits behind the partial word
-  assign placed = {8'd0, s3_partial} | (72'(s3_inserted) << s3_count[5:0]);
-  assign next_partial = s3_complete ? {56'd0, placed[71:64]} : placed[63:0];
-  assign last_step = (s3_r_index == 7'd127);
+  assign inserted = s3_data_bits & 8'((9'd1 << s3_visible) - 9'd1);
+  assign placed = {8'd0, s3_partial} | (72'(inserted) << s3_count[5:0]);
+  assign next_partial = complete ? {56'd0, placed[71:64]} : placed[63:0];
+  assign last_step = s3_r_last;
 
   // Look up the reciprocal for the next amplitude
   logic [23:0] reciprocal_next;
@@ -626,16 +686,67 @@ module dematch_engine (
     .value (reciprocal_next)
   );
 
-  // Select the next label; stage 4 holds the context one phase ahead of stage 1
+  // Select the next label. Stage 4 holds the context one phase ahead of stage 1.
   logic [1:0]  context_stage4;
-  logic [31:0] labels_stage4;
-  logic [3:0]  label_index_next;
+  logic [1:0]  label_stage4;
+  logic [7:0]  count_stage4 [5];
 
   assign context_stage4 = phase + 2'd1;
-  assign labels_stage4 = label_current[context_stage4];
-  assign label_index_next = s3_f_index[3:0] + 4'd1;
+  assign label_stage4 = label_current[context_stage4][1:0];
 
-  // Load the range side once the first boundaries of a block are formed
+  // Pick the cumulative counts around the next label
+  assign count_stage4[0] = 8'd0;
+  assign count_stage4[1] = s3_prefix[7:0];
+  assign count_stage4[2] = s3_prefix[15:8];
+  assign count_stage4[3] = s3_prefix[23:16];
+  assign count_stage4[4] = s3_prefix[31:24];
+
+  // Code the next cumulative counts for the boundary products
+  logic [7:0]  c_lo_next;
+  logic [7:0]  c_hi_next;
+  logic [14:0] c_lo_digits;
+  logic [14:0] c_hi_digits;
+
+  assign c_lo_next = count_stage4[3'(label_stage4)];
+  assign c_hi_next = count_stage4[3'(label_stage4)+3'd1];
+
+  dematch_booth_encoder #(
+    .DIGITS (5)
+  ) u_booth_c_lo (
+    .value  ({1'b0, c_lo_next}),
+    .digits (c_lo_digits)
+  );
+
+  dematch_booth_encoder #(
+    .DIGITS (5)
+  ) u_booth_c_hi (
+    .value  ({1'b0, c_hi_next}),
+    .digits (c_hi_digits)
+  );
+
+  // Code the boundaries for the next range step
+  logic [26:0] f_lo_digits;
+  logic [26:0] f_hi_digits;
+
+  dematch_booth_encoder #(
+    .DIGITS (9)
+  ) u_booth_lo (
+    .value  (s3_f_lo),
+    .digits (f_lo_digits)
+  );
+
+  dematch_booth_encoder #(
+    .DIGITS (9)
+  ) u_booth_hi (
+    .value  (s3_f_hi),
+    .digits (f_hi_digits)
+  );
+
+  // Load the range side once the first boundaries of a block are formed. The
+  // block's k, region and profile check come straight from the scheduler,
+  // which holds them for at least three cycles after the start. The range
+  // side steps the amplitude that the count side stepped a turn before, so
+  // its last step follows the count side's last.
   assign range_start = s3_f_valid && (s3_f_index == 7'd0);
 
   always_ff @(posedge clk) begin
@@ -654,25 +765,25 @@ module dematch_engine (
     loop_f_index <= s3_f_index + 7'd1;
     loop_prefix <= s3_prefix;
     loop_reciprocal <= reciprocal_next;
-    loop_label <= labels_stage4[2*label_index_next+:2];
-    loop_f_k <= s3_f_k;
-    loop_f_region <= s3_f_region;
-    loop_f_bad <= s3_f_bad;
-    loop_f_lo <= s3_f_lo;
-    loop_f_hi <= s3_f_hi;
+    loop_label <= label_stage4;
+    loop_c_lo <= c_lo_digits;
+    loop_c_hi <= c_hi_digits;
+    loop_amp_next <= s3_label_empty[label_stage4];
+    loop_f_lo <= f_lo_digits;
+    loop_f_hi <= f_hi_digits;
     loop_amp_bad <= s3_amp_bad;
 
-    loop_r_index <= range_start ? 7'd0 : s3_r_index + 7'd1;
+    loop_r_last <= (s3_f_index == 7'd127);
     loop_range <= range_start ? 16'h8000 : s3_range;
     loop_window <= range_start ? 16'd0 : s3_window;
     loop_partial <= range_start ? 64'd0 : next_partial;
-    loop_count <= range_start ? 8'd0 : s3_next_count;
+    loop_count <= range_start ? 8'd0 : next_count;
     loop_skip <= range_start || s3_next_skip;
-    loop_lead_valid <= !range_start && s3_lead_valid;
-    loop_lead <= s3_lead;
-    loop_k <= range_start ? s3_f_k : s3_k;
-    loop_region <= range_start ? s3_f_region : s3_region;
-    loop_misfit <= range_start ? s3_f_bad : s3_misfit;
+    loop_lead_valid <= !range_start && next_lead_valid;
+    loop_lead <= next_lead;
+    loop_k <= range_start ? start_k : s3_k;
+    loop_region <= range_start ? start_region : s3_region;
+    loop_misfit <= range_start ? start_bad : s3_misfit;
   end
 
   // Check that a context holds one block
@@ -690,40 +801,45 @@ module dematch_engine (
 
   assign active = s3_r_valid && !s3_misfit;
 
+  // Hand completed words straight to the write FIFO, which registers them
+  assign push_valid = active && complete;
+  assign push_address = {s3_region, s3_count[7:6]};
+  assign push_data = placed[63:0];
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      push_valid <= 1'b0;
       mark_valid <= 1'b0;
       tail_start <= 1'b0;
     end else begin
-      push_valid <= active && s3_complete;
-      mark_valid <= active && (s3_complete || (|s3_mark_set));
+      mark_valid <= active && (complete || (|s3_mark_set));
       tail_start <= s3_r_valid && last_step;
     end
   end
 
-  // Register word and mark details
+  // Register mark details
   always_ff @(posedge clk) begin
-    push_address <= {s3_region, s3_count[7:6]};
-    push_data <= placed[63:0];
     mark_region <= s3_region;
-    mark_lead <= s3_mark_lead;
+    mark_lead <= s3_lead;
     mark_set <= s3_mark_set;
     for (int w = 0; w < 3; w++) begin
-      mark_clear[w] <= s3_complete && (s3_count[7:6] == 2'(w));
+      mark_clear[w] <= complete && (s3_count[7:6] == 2'(w));
     end
   end
+
+  // Pass the last partial word to the tail unit, which holds it
+  assign tail_capture = s3_r_valid && last_step;
+  assign tail_partial = next_partial;
 
   // Hold the end state until the next block ends
   always_ff @(posedge clk) begin
     if (s3_r_valid && last_step) begin
       tail_range <= s3_range;
       tail_window <= s3_window;
-      tail_partial <= next_partial;
-      tail_count <= s3_next_count;
+      tail_count <= next_count;
+      tail_room <= s3_room - 8'(s3_visible);
       tail_skip <= s3_next_skip;
-      tail_lead_valid <= s3_lead_valid;
-      tail_lead <= s3_lead;
+      tail_lead_valid <= next_lead_valid;
+      tail_lead <= next_lead;
       tail_k <= s3_k;
       tail_region <= s3_region;
       tail_misfit <= s3_misfit;
@@ -732,7 +848,7 @@ module dematch_engine (
 
   // Check the word index of every write
   always_ff @(posedge clk) begin
-    if (!rst && active && s3_complete) begin
+    if (!rst && active && complete) begin
       assert (s3_count[7:6] != 2'd3);
     end
   end

@@ -252,8 +252,10 @@ module dematch_partition #(
   for (genvar e = 0; e < ENGINES; e++) begin : g_engine
     logic [15:0] end_range;
     logic [15:0] end_window;
+    logic        end_capture;
     logic [63:0] end_partial;
     logic [7:0]  end_count;
+    logic [7:0]  end_room;
     logic        end_skip;
     logic        end_lead_valid;
     logic [7:0]  end_lead;
@@ -290,8 +292,10 @@ module dematch_partition #(
       .tail_start           (tail_start[e]),
       .tail_range           (end_range),
       .tail_window          (end_window),
+      .tail_capture         (end_capture),
       .tail_partial         (end_partial),
       .tail_count           (end_count),
+      .tail_room            (end_room),
       .tail_skip            (end_skip),
       .tail_lead_valid      (end_lead_valid),
       .tail_lead            (end_lead),
@@ -306,8 +310,10 @@ module dematch_partition #(
       .start         (tail_start[e]),
       .range_value   (end_range),
       .window        (end_window),
+      .capture       (end_capture),
       .partial       (end_partial),
       .count         (end_count),
+      .room          (end_room),
       .skip          (end_skip),
       .lead_valid    (end_lead_valid),
       .lead          (end_lead),

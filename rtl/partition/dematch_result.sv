@@ -93,10 +93,11 @@ module dematch_result #(
   // Read sequence, four words per request in block order
   // -------------------------------------------------------------------------
 
-  logic       busy;
-  logic [1:0] word;
-  logic [3:0] read_region;
-  logic       issue;
+  logic        busy;
+  logic [1:0]  word;
+  logic [3:0]  read_region;
+  logic [15:0] read_select;
+  logic        issue;
 
   assign issue = request || busy;
   assign read_enable = issue;
@@ -107,19 +108,30 @@ module dematch_result #(
       busy <= 1'b0;
       word <= 2'd0;
       read_region <= 4'd0;
+      read_select <= 16'd1;
     end else if (issue) begin
       busy <= (word != 2'd3);
       word <= word + 2'd1;
       if (word == 2'd3) begin
         read_region <= read_region + 4'd1;
+        read_select <= {read_select[14:0], read_select[15]};
       end
     end
   end
 
-  // Follow each read to its data
+  // Follow each read to its data. The flags and marks of a region are
+  // looked up with the read, because nothing writes to the region between
+  // its last queue write and its reads.
   logic       tag_valid;
   logic [1:0] tag_word;
-  logic [3:0] tag_region;
+  logic       tag_marked;
+  logic [5:0] tag_mark_start;
+  logic [7:0] tag_k;
+  logic       tag_misfit;
+  logic [1:0] mark_word;
+
+  // Word 3 is never written by an engine, so it carries no mark
+  assign mark_word = (word == 2'd3) ? 2'd0 : word;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -129,9 +141,34 @@ module dematch_result #(
     end
   end
 
+  // Select the region with a one-hot copy of the read region, which keeps
+  // the select fanout low
+  logic       select_marked;
+  logic [5:0] select_mark_start;
+  logic [7:0] select_k;
+  logic       select_misfit;
+
+  always_comb begin
+    select_marked = 1'b0;
+    select_mark_start = 6'd0;
+    select_k = 8'd0;
+    select_misfit = 1'b0;
+    for (int r = 0; r < 16; r++) begin
+      if (read_select[r]) begin
+        select_marked = select_marked | marked[r][mark_word];
+        select_mark_start = select_mark_start | mark_start[r][mark_word];
+        select_k = select_k | region_k[r];
+        select_misfit = select_misfit | region_misfit[r];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     tag_word <= word;
-    tag_region <= read_region;
+    tag_marked <= (word != 2'd3) && select_marked;
+    tag_mark_start <= select_mark_start;
+    tag_k <= select_k;
+    tag_misfit <= select_misfit;
   end
 
   logic        data_valid;
@@ -150,18 +187,20 @@ module dematch_result #(
     end
   end
 
-  // Word 3 is never written by an engine, so it carries no mark
-  logic [1:0] mark_word;
-
-  assign mark_word = (tag_word == 2'd3) ? 2'd0 : tag_word;
-
   always_ff @(posedge clk) begin
     data <= read_data;
     data_word <= tag_word;
-    data_marked <= (tag_word != 2'd3) && marked[tag_region][mark_word];
-    data_mark_start <= mark_start[tag_region][mark_word];
-    data_k <= region_k[tag_region];
-    data_misfit <= region_misfit[tag_region];
+    data_marked <= tag_marked;
+    data_mark_start <= tag_mark_start;
+    data_k <= tag_k;
+    data_misfit <= tag_misfit;
+  end
+
+  // Check that the one-hot copy follows the read region
+  always_ff @(posedge clk) begin
+    if (!rst && issue) begin
+      assert (read_select == (16'd1 << read_region));
+    end
   end
 
   // Apply the flip and zero the words beyond k

@@ -184,10 +184,15 @@ module dematch_scheduler #(
     assign start[e] = staged && (staged_engine == EW'(e)) && (phase == staged_context);
   end
 
-  // Check that a block waits at most one turn for its phase
+  // Check that a block waits at most one turn for its phase, and that the
+  // start data hold until the block's first turn ends
+  logic [1:0] start_recent;
+
   always_ff @(posedge clk) begin
+    start_recent <= {start_recent[0], |start};
     if (!rst) begin
       assert (!(loaded && staged && phase != staged_context));
+      assert (!(loaded && (|start || |start_recent)));
     end
   end
 
@@ -195,23 +200,41 @@ module dematch_scheduler #(
   // Label fetch: the start read first, then a token over all contexts
   // -------------------------------------------------------------------------
 
-  logic [EW-1:0] token_engine;
-  logic [1:0]    token_context;
-  logic          token_request;
-  logic [6:0]    token_address;
-  logic          fetch;
+  logic [EW-1:0]        token_engine;
+  logic [1:0]           token_context;
+  logic [ENGINES*4-1:0] token_select;
+  logic                 token_request;
+  logic [6:0]           token_address;
+  logic                 fetch;
 
-  assign token_request = fetch_request[4*token_engine+token_context];
-  assign token_address = fetch_address[28*token_engine+7*token_context+:7];
+  // Select the token's context with a one-hot copy of the token, which keeps
+  // the grant off the high fanout of the binary token
+  always_comb begin
+    token_request = 1'b0;
+    token_address = 7'd0;
+    for (int i = 0; i < ENGINES * 4; i++) begin
+      token_request = token_request | (token_select[i] & fetch_request[i]);
+      token_address = token_address | ({7{token_select[i]}} & fetch_address[7*i+:7]);
+    end
+  end
+
   assign fetch = !block_end && token_request;
 
   assign blockq_read_enable = block_end || fetch;
   assign blockq_read_address = block_end ? {slot, 2'd0} : token_address;
 
   for (genvar e = 0; e < ENGINES; e++) begin : g_grant
-    assign fetch_grant[e] = fetch && (token_engine == EW'(e));
+    assign fetch_grant[e] = fetch && (|token_select[4*e+:4]);
   end
   assign fetch_grant_context = token_context;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      token_select <= (ENGINES*4)'(1);
+    end else begin
+      token_select <= {token_select[ENGINES*4-2:0], token_select[ENGINES*4-1]};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

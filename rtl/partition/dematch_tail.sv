@@ -4,12 +4,15 @@ module dematch_tail (
   input  logic        clk,
   input  logic        rst,
 
-  // End state, held by the engine until its next block ends
+  // End state, held by the engine until its next block ends, except the
+  // partial word, which is taken here in the cycle before start
   input  logic        start,
   input  logic [15:0] range_value,
   input  logic [15:0] window,
+  input  logic        capture,
   input  logic [63:0] partial,
   input  logic [7:0]  count,
+  input  logic [7:0]  room,
   input  logic        skip,
   input  logic        lead_valid,
   input  logic [7:0]  lead,
@@ -47,21 +50,27 @@ module dematch_tail (
   // -------------------------------------------------------------------------
 
   logic [8:0]  remaining;
-  logic [4:0]  cut;
-  logic [16:0] cut_unit;
-  logic [16:0] cut_mask;
+  logic [15:0] room_mask;
+  logic [15:0] cut_mask;
 
-  // Bits of u still owed, counted from the window's top bit
-  assign remaining = 9'(k) - 9'(count) + (skip ? 9'd1 : 9'd0);
-  assign cut = 5'd16 - 5'(remaining);
-  assign cut_unit = 17'd1 << cut;
-  assign cut_mask = cut_unit - 17'd1;
+  // Cut the window below the bits of u still owed, counted from its top bit
+  assign remaining = 9'(room) + (skip ? 9'd1 : 9'd0);
+
+  for (genvar i = 0; i < 16; i++) begin : g_cut
+    assign room_mask[i] = (room <= 8'(15 - i));
+  end
+
+  assign cut_mask = skip ? (room_mask >> 1) : room_mask;
 
   logic        a_active;
   logic        a_rounding;
-  logic [16:0] a_unit;
-  logic [16:0] a_remainder;
-  logic [16:0] a_base;
+  logic        a_inside;
+  logic [15:0] a_gap;
+  logic [15:0] a_limit;
+  logic [15:0] a_ceiling;
+  logic        a_ceiling_full;
+  logic [15:0] a_visible_mask;
+  logic [5:0]  a_flip_low;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -71,23 +80,37 @@ module dematch_tail (
     end
   end
 
+  // Split the window at the cut. The distance up to the next multiple of
+  // the unit is the gap plus one.
   always_ff @(posedge clk) begin
-    a_rounding <= (remaining < 9'd16);
-    a_unit <= cut_unit;
-    a_remainder <= {1'b0, window} & cut_mask;
-    a_base <= {1'b0, window} & ~cut_mask;
+    a_rounding <= (skip ? (room < 8'd15) : (room < 8'd16)) && (range_value != 16'd0);
+    a_inside <= (window & cut_mask) != 16'd0;
+    a_gap <= ~window & cut_mask;
+    a_limit <= range_value - 16'd1;
+    a_ceiling <= window | cut_mask;
+    a_ceiling_full <= &(window | cut_mask);
+    a_visible_mask <= (room >= 8'd16) ? 16'hffff : 16'((17'd1 << room[3:0]) - 17'd1);
+    a_flip_low <= (lead[7:6] == count[7:6]) ? lead[5:0] : 6'd0;
   end
 
-  logic [16:0] distance;
   logic        round_up;
-  logic [16:0] rounded;
+  logic [15:0] value;
+  logic [15:0] value_bits;
+  logic [15:0] data_bits;
 
-  assign distance = a_unit - a_remainder;
-  assign round_up = a_rounding && (a_remainder != 17'd0) && (distance < {1'b0, range_value});
-  assign rounded = a_base + a_unit;
+  // Round up when the next multiple of the unit lies inside the interval
+  assign round_up = a_rounding && a_inside && (a_gap < a_limit);
+  assign value = round_up ? a_ceiling + 16'd1 : window;
+
+  // List the bits in the order they leave the window and keep those below k
+  for (genvar i = 0; i < 16; i++) begin : g_value
+    assign value_bits[i] = value[15-i];
+  end
+
+  assign data_bits = skip ? {1'b0, value_bits[15:1]} : value_bits;
 
   logic        b_active;
-  logic [15:0] b_value;
+  logic [15:0] b_inserted;
   logic        b_flip;
 
   always_ff @(posedge clk) begin
@@ -99,8 +122,8 @@ module dematch_tail (
   end
 
   always_ff @(posedge clk) begin
-    b_value <= round_up ? rounded[15:0] : window;
-    b_flip <= round_up && rounded[16] && lead_valid;
+    b_inserted <= data_bits & a_visible_mask;
+    b_flip <= round_up && a_ceiling_full && lead_valid;
   end
 
   // -------------------------------------------------------------------------
@@ -108,42 +131,25 @@ module dematch_tail (
   // -------------------------------------------------------------------------
 
   logic [1:0]  lead_word;
-  logic [5:0]  lead_position;
   logic [1:0]  first_word;
   logic [5:0]  position;
   logic [2:0]  word_end;
-  logic [5:0]  flip_low;
   logic [63:0] flip_mask;
-  logic [15:0] value_bits;
-  logic [15:0] data_bits;
-  logic [7:0]  room;
-  logic [15:0] visible_mask;
+  logic [63:0] c_word0;
   logic [79:0] placed;
 
   assign lead_word = lead[7:6];
-  assign lead_position = lead[5:0];
   assign first_word = count[7:6];
   assign position = count[5:0];
   assign word_end = 3'((9'(k) + 9'd63) >> 6);
 
-  assign flip_low = (lead_word == first_word) ? lead_position : 6'd0;
-  assign flip_mask = b_flip ? ((~64'd0 << flip_low) & ~(~64'd0 << position)) : 64'd0;
+  assign flip_mask = b_flip ? ((~64'd0 << a_flip_low) & ~(~64'd0 << position)) : 64'd0;
 
-  for (genvar i = 0; i < 16; i++) begin : g_value
-    assign value_bits[i] = b_value[15-i];
-  end
-
-  assign data_bits = skip ? {1'b0, value_bits[15:1]} : value_bits;
-  assign room = k - count;
-  assign visible_mask = (room >= 8'd16) ? 16'hffff : 16'((17'd1 << room[3:0]) - 17'd1);
-  assign placed = {16'd0, partial ^ flip_mask} | (80'(data_bits & visible_mask) << position);
+  assign placed = {16'd0, c_word0 ^ flip_mask} | (80'(b_inserted) << position);
 
   logic        c_active;
-  logic [63:0] c_word0;
   logic [15:0] c_word1;
   logic [2:0]  c_index;
-  logic [2:0]  c_end;
-  logic [3:0]  c_region;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,20 +158,26 @@ module dematch_tail (
     end else begin
       if (b_active) begin
         c_active <= (3'(first_word) < word_end);
-      end else if (c_active && (c_index + 3'd1 == c_end)) begin
+      end else if (c_active && (c_index + 3'd1 == word_end)) begin
         c_active <= 1'b0;
       end
       mark_valid <= b_active;
     end
   end
 
+  // Hold the partial word until the final bits are placed into it
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      c_word0 <= partial;
+    end else if (b_active) begin
+      c_word0 <= placed[63:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (b_active) begin
-      c_word0 <= placed[63:0];
       c_word1 <= placed[79:64];
       c_index <= 3'(first_word);
-      c_end <= word_end;
-      c_region <= region;
     end else if (c_active) begin
       c_index <= c_index + 3'd1;
     end
@@ -183,7 +195,7 @@ module dematch_tail (
 
   // Offer one word per cycle
   assign write_valid = c_active;
-  assign write_address = {c_region, c_index[1:0]};
+  assign write_address = {region, c_index[1:0]};
 
   always_comb begin
     if (c_index == 3'(first_word)) begin
@@ -198,7 +210,7 @@ module dematch_tail (
   // Check that a carry out of the window has an open run to reach
   always_ff @(posedge clk) begin
     if (!rst && a_active && remaining != 9'd0) begin
-      assert (!(round_up && rounded[16] && (skip || !lead_valid)));
+      assert (!(round_up && a_ceiling_full && (skip || !lead_valid)));
     end
   end
 

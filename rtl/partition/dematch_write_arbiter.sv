@@ -87,7 +87,9 @@ module dematch_write_arbiter #(
   end
 
   // Drain the engine whose block just ended before the others, so that the
-  // block's last words meet the queue deadline.
+  // block's last words meet the queue deadline. The count leaves out a pop in
+  // the same cycle to keep the grant off this path, so the boost may last one
+  // word longer than needed.
   logic [EW-1:0] boost_engine;
   logic [CW-1:0] boost_left;
   logic          boost;
@@ -127,7 +129,7 @@ module dematch_write_arbiter #(
         for (int e = 0; e < ENGINES; e++) begin
           if (tail_start[e]) begin
             boost_engine <= EW'(e);
-            boost_left <= fifo_count[e] + CW'(push_valid[e]) - CW'(fifo_pop[e]);
+            boost_left <= fifo_count[e] + CW'(push_valid[e]);
           end
         end
       end else if (boost && fifo_pop[boost_engine]) begin

@@ -335,7 +335,8 @@ Resets
 
 ``rst_n`` is the core reset. It is synchronized to ``clk`` by two register
 stages. Let edge a be the first rising edge at which ``rst_n`` is sampled low.
-From edge a + 3 on, ``out_valid`` is low. Every block in flight, every partial
+``out_valid`` is driven low from edge a + 3, so that you sample it low from
+edge a + 4. Every block in flight, every partial
 block and every record not yet emitted is discarded, and the block number, the
 partition and schedule pointers, the schedule and the merge's counters are
 cleared. ``rst_n`` must stay low for at least 4 edges. A packet whose check beat is
@@ -368,7 +369,7 @@ a solid background, so that every SRAM holds zeros at the end of a run.
 1. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_fail`` and
    starts a run. Let edge b be the first edge at which ``bist_start`` is
    sampled high. Beats sampled from edge b + 2 on are ignored, and
-   ``out_valid`` is low from edge b + 3. A rising edge during a run, or while
+   ``out_valid`` is driven low from edge b + 3. A rising edge during a run, or while
    ``rst_n`` is low, is ignored.
 2. The run takes at most 12,000 cycles (5,142 in this design). The data path is held in the same
    state as under ``rst_n`` throughout.
@@ -379,7 +380,7 @@ a solid background, so that every SRAM holds zeros at the end of a run.
    start again as after ``rst_n``, and the composition tables hold zeros.
 
 Both outputs hold until the next rising edge of ``bist_start`` or a reset.
-``rst_n`` stops a run and clears both outputs. Every SRAM word is overwritten
+``rst_n`` stops a run and drives both outputs low from edge a + 3. Every SRAM word is overwritten
 by a run, so you must reload the composition tables afterwards.
 
 Test modes

@@ -92,8 +92,9 @@ is the least significant bit.
    * - ``test_shift``
      - in
      - 1
-     - test_clk
-     - runs the shift clock generator
+     - asynchronous
+     - runs the shift clock generator, synchronized by two ``test_clk``
+       registers
    * - ``scan_in``
      - in
      - 90
@@ -468,9 +469,10 @@ test, as after power-up, the SRAM contents are unknown.
 Partition ports
 ---------------
 
-``dematch_partition`` has the ports below. All are synchronous to its ``clk``
-(the core clock in func, capture and bist, its group's shift clock in shift),
-and all sit on the edge that faces the spine.
+``dematch_partition`` has the ports below. All except ``test_mode`` and
+``scan_en``, which are static, are synchronous to its ``clk`` (the core clock
+in func, capture and bist, its group's shift clock in shift), and all sit on
+the edge that faces the spine.
 
 .. list-table::
    :header-rows: 1

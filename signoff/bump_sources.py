@@ -1,0 +1,79 @@
+# Bump feed points for the top's IR check
+
+import argparse
+import sys
+
+import odb
+
+MARKER = "# Bump feed points, written by signoff/bump_sources.py from the top's layout"
+
+parser = argparse.ArgumentParser()
+parser.add_argument("odb_file")
+parser.add_argument("toml_file")
+parser.add_argument("--layer", default="M9")
+parser.add_argument("--pitch", type=float, default=50.0)
+parser.add_argument("--pad", type=float, default=16.0)
+args = parser.parse_args()
+
+# Read the top's layout
+database = odb.dbDatabase.create()
+odb.read_db(database, args.odb_file)
+block = database.getChip().getBlock()
+units = block.getDbUnitsPerMicron()
+die = block.getDieArea()
+print(f"die {die.xMax() / units:.2f} x {die.yMax() / units:.2f} um, bumps every {args.pitch} um")
+
+# Collect the supply straps on the bump layer
+straps = {"VDD": [], "VSS": []}
+for name in straps:
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"no net {name} in {args.odb_file}")
+    for wire in net.getSWires():
+        for box in wire.getWires():
+            if box.isVia() or box.getTechLayer().getName() != args.layer:
+                continue
+            straps[name].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
+    print(f"{name}: {len(straps[name])} straps on {args.layer}")
+
+# Place a point on every strap under each bump's pad
+points = {"VDD": [], "VSS": []}
+half_pad = args.pad / 2 * units
+pitch = args.pitch * units
+row = 0
+y = pitch / 2
+while y < die.yMax():
+    column = 0
+    x = pitch / 2
+    while x < die.xMax():
+        name = "VDD" if (row + column) % 2 == 0 else "VSS"
+        found = 0
+        for x0, y0, x1, y1 in straps[name]:
+            left = max(x0, x - half_pad)
+            right = min(x1, x + half_pad)
+            bottom = max(y0, y - half_pad)
+            top = min(y1, y + half_pad)
+            if left < right and bottom < top:
+                points[name].append(((left + right) / 2 / units, (bottom + top) / 2 / units))
+                found += 1
+        if found == 0:
+            sys.exit(f"no {name} strap on {args.layer} under the bump at ({x / units:.1f}, {y / units:.1f}) um")
+        column += 1
+        x += pitch
+    row += 1
+    y += pitch
+
+# Replace the generated table at the end of the configuration
+with open(args.toml_file) as source:
+    text = source.read()
+if MARKER in text:
+    text = text[: text.index(MARKER)]
+lines = [MARKER, "[power]"]
+for name, where in points.items():
+    lines.append(f"sources.{name} = [")
+    lines += [f'  ["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in where]
+    lines.append("]")
+    print(f"{name}: {len(where)} feed points")
+with open(args.toml_file, "w") as target:
+    target.write(text.rstrip("\n") + "\n\n" + "\n".join(lines) + "\n")
+print(f"wrote {args.toml_file}")

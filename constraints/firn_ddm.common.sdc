@@ -79,7 +79,7 @@ if {$::sdc_mode eq "flow"} {
 }
 
 # Check scan ports against their group's clock
-set chain_ends {0 10 30 50 70 90}
+set chain_ends {0 10 34 58 82 106}
 for {set group 0} {$group < 5} {incr group} {
   set input_names {}
   set output_names {}

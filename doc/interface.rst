@@ -97,12 +97,12 @@ is the least significant bit.
        registers
    * - ``scan_in``
      - in
-     - 90
+     - 106
      - shift clock of the chain
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 90
+     - 106
      - shift clock of the chain
      - scan chain outputs
    * - ``bist_start``
@@ -428,13 +428,13 @@ apart: group g rises 2g ns after group 0. Every chain lies within one group.
      - Group
    * - ``scan_in[9:0]``, ``scan_out[9:0]``
      - 0, top level
-   * - ``scan_in[29:10]``, ``scan_out[29:10]``
+   * - ``scan_in[33:10]``, ``scan_out[33:10]``
      - 1, ``u_partition0``
-   * - ``scan_in[49:30]``, ``scan_out[49:30]``
+   * - ``scan_in[57:34]``, ``scan_out[57:34]``
      - 2, ``u_partition1``
-   * - ``scan_in[69:50]``, ``scan_out[69:50]``
+   * - ``scan_in[81:58]``, ``scan_out[81:58]``
      - 3, ``u_partition2``
-   * - ``scan_in[89:70]``, ``scan_out[89:70]``
+   * - ``scan_in[105:82]``, ``scan_out[105:82]``
      - 4, ``u_partition3``
 
 The exact order and length of every chain is in the chain description that the
@@ -495,7 +495,7 @@ the edge that faces the spine.
      - as at the top
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 20 each
+     - 24 each
      - the partition's scan chains
    * - ``blk_valid``
      - in

@@ -7,8 +7,8 @@ module dematch_partition #(
   input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
-  input  logic [19:0] scan_in,
-  output logic [19:0] scan_out,
+  input  logic [23:0] scan_in,
+  output logic [23:0] scan_out,
 
   input  logic        blk_valid,
   input  logic        blk_last,
@@ -34,7 +34,7 @@ module dematch_partition #(
 );
 
   // Scan chains are stitched after placement
-  assign scan_out = 20'd0;
+  assign scan_out = 24'd0;
 
   // -------------------------------------------------------------------------
   // Port registers and reset

@@ -1,0 +1,105 @@
+# Firn-DDM implementation flow
+
+LEVELS := dematch_partition firn_ddm
+THREADS ?= 8
+YOSYS := yosys -q
+PYTHON_EXE ?= python3
+OPENROAD := openroad -exit -no_splash -threads $(THREADS)
+
+RTL_dematch_partition := rtl/common rtl/sram rtl/partition
+RTL_firn_ddm := rtl/common rtl/sram rtl/top rtl/partition
+ABSTRACT := build/dematch_partition/dematch_partition.lef \
+  $(foreach corner,SS TT FF,build/dematch_partition/dematch_partition_$(corner).lib)
+BLOCKS_dematch_partition :=
+BLOCKS_firn_ddm := $(ABSTRACT)
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan global place abstract check check-demo sign-access ci ci-partition ci-top clean FORCE
+
+all: place
+
+# Stage rules of one level. A stage reruns only when the content of its inputs changes.
+define level_rules
+FLOW_$(1) := flow/platform.tcl flow/setup.tcl flow/$(1)/config.tcl
+SDC_$(1) := constraints/$(1).flow.sdc constraints/$(1).common.sdc
+
+build/$(1)/stamps/synth: FORCE
+	@scripts/stamp $$@ $$(RTL_$(1)) flow/synth.tcl flow/lcu_prefix.v $$(FLOW_$(1))
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	LEVEL=$(1) RTL_DIRS="$$(RTL_$(1))" $$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/synth.tcl
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$(BLOCKS_$(1)) FORCE
+	@scripts/stamp $$@ build/$(1)/1_synth.v $$(BLOCKS_$(1)) flow/floorplan.tcl flow/scan_swap.tcl \
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOW_$(1))
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/2_floorplan.log flow/floorplan.tcl
+
+build/$(1)/stamps/global: build/$(1)/2_floorplan.odb FORCE
+	@scripts/stamp $$@ build/$(1)/2_floorplan.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/global.tcl flow/scan_stitch.tcl $$(FLOW_$(1))
+build/$(1)/3_1_global.odb: build/$(1)/stamps/global
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/3_1_global.log flow/global.tcl
+
+build/$(1)/stamps/place: build/$(1)/3_1_global.odb FORCE
+	@scripts/stamp $$@ build/$(1)/3_1_global.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/place.tcl flow/report.tcl $$(FLOW_$(1))
+build/$(1)/3_place.odb: build/$(1)/stamps/place
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/3_place.log flow/place.tcl
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global $(1)-place $(1)-check
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-global: build/$(1)/3_1_global.odb
+$(1)-place: build/$(1)/3_place.odb
+$(1)-check: build/$(1)/3_1_global.odb
+	LEVEL=$(1) openroad -exit -no_splash scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: $(foreach level,$(LEVELS),$(level)-synth)
+floorplan: $(foreach level,$(LEVELS),$(level)-floorplan)
+global: $(foreach level,$(LEVELS),$(level)-global)
+place: $(foreach level,$(LEVELS),$(level)-place)
+check: $(foreach level,$(LEVELS),$(level)-check)
+
+# Partition abstract for the top, one session a corner
+build/dematch_partition/stamps/abstract: build/dematch_partition/3_place.odb FORCE
+	@scripts/stamp $@ build/dematch_partition/3_place.odb $(SDC_dematch_partition) flow/abstract.tcl $(FLOW_dematch_partition)
+$(ABSTRACT) &: build/dematch_partition/stamps/abstract
+	for corner in SS TT FF; do \
+	  LEVEL=dematch_partition CORNER=$$corner $(OPENROAD) -log build/dematch_partition/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+abstract: $(ABSTRACT)
+
+# Show the floorplan check failing on a database with a turned SRAM and a moved port
+check-demo: build/dematch_partition/3_1_global.odb
+	tests/check_floorplan_demo.sh
+
+# Check router access and supply vias of the turned sign SRAMs on the top floorplan, and draw their pin edge
+sign-access: build/firn_ddm/2_floorplan.odb
+	openroad -exit -no_splash scripts/sign_sram_access.tcl; status=$$?; \
+	  $(PYTHON_EXE) scripts/sign_sram_picture.py && exit $$status
+
+# Checks run by CI, in two lanes of four threads side by side
+ci:
+	@rm -f build/ci/times.txt
+	@$(MAKE) --no-print-directory -j2 THREADS=4 ci-partition ci-top; status=$$?; \
+	  echo "== CI times"; cat build/ci/times.txt; exit $$status
+
+ci-partition:
+	@scripts/timed "partition to global placement" $(MAKE) --no-print-directory dematch_partition-global
+	@scripts/timed "early sign-off, partition" \
+	  signoff run signoff/dematch_partition.toml -j 4 --early build/dematch_partition/3_1_global.odb --out build/signoff-ci/partition-early
+	@scripts/timed "floorplan check on a spoiled database" $(MAKE) --no-print-directory check-demo
+	@scripts/timed "floorplan and scan check, partition" $(MAKE) --no-print-directory dematch_partition-check
+
+ci-top:
+	@scripts/timed "sign-off design and bench, partition" \
+	  signoff run signoff/dematch_partition.toml -j 4 --only lock,design,bench --out build/signoff-ci/partition
+	@scripts/timed "sign-off design and bench, top" \
+	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench --out build/signoff-ci/top
+	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
+	@scripts/timed "early sign-off, top" \
+	  signoff run signoff/firn_ddm.toml -j 4 --early build/firn_ddm/1_synth.v --out build/signoff-ci/top-early
+
+clean:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/*)

@@ -1,0 +1,18 @@
+# Partition abstract
+
+source flow/setup.tcl
+set corner $::env(CORNER)
+read_corner $corner
+read_db $out/3_place.odb
+set_parasitics
+
+# Read the constraints without a driver on the clock, which would be counted into every arc
+set ::timing_view 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+
+# Write this corner's timing view, and the LEF once
+write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $out/$design.lef
+}

@@ -1,0 +1,85 @@
+# Top floorplan
+
+set block [ord::get_db_block]
+
+# Derive the die from the partition's real size
+set partition [[ord::get_db] findMaster dematch_partition]
+set partition_width [ord::dbu_to_microns [$partition getWidth]]
+set partition_height [ord::dbu_to_microns [$partition getHeight]]
+set die_width [snap [expr {2 * $partition_width + 3 * $channel}] 0.216]
+set die_height [snap [expr {2 * $partition_height + $spine_height + 2 * $edge_gap}] 0.54]
+puts [format "Top: partition %.3f x %.3f um, die %.3f x %.3f um, aspect %.2f" \
+  $partition_width $partition_height $die_width $die_height [expr {$die_width / $die_height}]]
+
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Keep signals on M2 to M7
+set_routing_layers -signal M2-$top_routing_layer -clock M2-$top_routing_layer
+
+# Stand the north row as drawn and mirror the south row, so that every port edge faces the spine
+set west_x $channel
+set east_x [expr {2 * $channel + $partition_width}]
+set south_y $edge_gap
+set north_y [expr {$die_height - $edge_gap - $partition_height}]
+place_macro -macro_name u_partition0 -location [list $west_x $north_y] -orientation R0
+place_macro -macro_name u_partition1 -location [list $east_x $north_y] -orientation R0
+place_macro -macro_name u_partition2 -location [list $west_x $south_y] -orientation MX
+place_macro -macro_name u_partition3 -location [list $east_x $south_y] -orientation MX
+set spine_south [expr {$south_y + $partition_height}]
+set spine_north $north_y
+
+# Lay the sign SRAMs end to end along the north side of the spine's east half, turned so that their pins face down into the spine
+set signs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    lappend signs $inst
+  }
+}
+set signs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $signs]
+set sign_length [macro_height [lindex $signs 0]]
+set sign_depth [macro_width [lindex $signs 0]]
+set sign_x [expr {$die_width / 2 + $channel}]
+set sign_y [expr {$spine_north - $macro_halo - $sign_depth}]
+set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_origin [ord::dbu_to_microns [lindex [$m5_tracks getGridX] 0]]
+set m5_pitch 0.048
+foreach inst $signs {
+  place_macro -macro_name [$inst getName] -location [list $sign_x $sign_y] -orientation R90
+
+  # Shift the SRAM so that its pins, now along the bottom edge, stand on M5 tracks. The macro placer
+  # snaps no turned macro to the tracks.
+  set pin [[$inst findITerm clk] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set shift [expr {$m5_origin + round(($pin_x - $m5_origin) / $m5_pitch) * $m5_pitch - $pin_x}]
+  lassign [$inst getLocation] origin_x origin_y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$origin_x + [ord::microns_to_dbu $shift]}] $origin_y
+  $inst setPlacementStatus FIRM
+  set sign_x [expr {$sign_x + $sign_length + 2 * $macro_halo}]
+}
+
+# Cut rows and block placement around the macros
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+foreach inst $signs {
+  add_halo_blockage $inst $macro_halo
+}
+foreach name {u_partition0 u_partition1 u_partition2 u_partition3} {
+  add_halo_blockage [$block findInst $name] $partition_halo
+}
+
+# Put data ports at the spine ends, test ports in the south channel and clock and reset in the north channel
+proc span {edge from to} {
+  return [format "%s:%.3f-%.3f" $edge $from $to]
+}
+set channel_ports [list [expr {$west_x + $partition_width + 0.5}] [expr {$east_x - 0.5}]]
+set_io_pin_constraint -region [span left $spine_south $spine_north] -group -order \
+  -pin_names [concat in_valid {in_label[*]} {in_sign[*]}]
+set_io_pin_constraint -region [span right $spine_south $spine_north] -group -order \
+  -pin_names [concat out_valid out_start out_misfit {out_data[*]}]
+set_io_pin_constraint -region [span bottom {*}$channel_ports] \
+  -pin_names [concat test_clk test_rst_n test_mode test_shift scan_en {scan_in[*]} {scan_out[*]} bist_start bist_done bist_fail]
+set_io_pin_constraint -region [span top {*}$channel_ports] -pin_names {clk rst_n}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks

@@ -1,0 +1,36 @@
+# Top power grid
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails on M1 and M2 and local M5 straps for the spine and channels, with the mesh on M8 and M9
+define_pdn_grid -name core -voltage_domains CORE -pins {M9}
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Join the partitions' M6 pins to the mesh through M7 straps. Stop the spine's M5 straps 2 um short of
+# every macro, because a strap in line with an M5 pin at the edge leaves that pin no access.
+define_pdn_grid -name partitions -macro -cells dematch_partition -grid_over_boundary -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
+
+# Cross the turned SRAMs' upright M4 pins with M6 straps, and lift them through M7 to the mesh. The first
+# strap stands 2 um from the signal pin edge, because a via stack closer than that blocks the pins' M5 access.
+define_pdn_grid -name signs -macro -cells fakeram_256x64 -grid_over_boundary -voltage_domains CORE \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid signs -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 2.0
+add_pdn_stripe -grid signs -layer M7 -width 0.544 -spacing 0.224 -pitch 5.4 -offset 1.0
+add_pdn_connect -grid signs -layers {M4 M6}
+add_pdn_connect -grid signs -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid signs -layers {M7 M8}

@@ -103,3 +103,13 @@ ci-top:
 
 clean:
 	rm -rf $(foreach level,$(LEVELS),build/$(level)/*)
+
+# Layout pictures of the placed levels for runs/, written by scripts/layout_picture.py
+.PHONY: pictures
+pictures: build/dematch_partition/3_place.odb build/firn_ddm/3_place.odb
+	@mkdir -p build/pictures
+	echo "read_db build/dematch_partition/3_place.odb; write_def build/pictures/dematch_partition.def" | openroad -exit -no_splash
+	echo "read_db build/firn_ddm/3_place.odb; write_def build/pictures/firn_ddm.def" | openroad -exit -no_splash
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dematch_partition.def runs/dematch_partition_place.png 900
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/firn_ddm.def runs/firn_ddm_place.png 900 build/dematch_partition/dematch_partition.lef
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/firn_ddm.def runs/firn_ddm_place_small.png 420 build/dematch_partition/dematch_partition.lef

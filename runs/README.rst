@@ -1,0 +1,94 @@
+Runs
+====
+
+Every run that decided something has a record in this folder. Figures are at
+the slow corner (SS, 0.63 V, 100 C) with 5% derates and the flow SDC's
+uncertainty, with ideal clocks before the clock tree. The SRAM views are
+typical only, so every timing figure that crosses an SRAM is an estimate.
+Hold, global-route overflow and DRC count are not measured before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - 1d21f8e
+     - dematch_partition
+     - unit synthesis
+     - 895 ps arrival
+     - 
+     - 
+     - 
+     - 
+     - 53,257 cells
+     - ``first_synthesis.rst``
+   * - S2
+     - bca077b
+     - dematch_partition
+     - unit synthesis
+     - 632 ps arrival
+     - 
+     - 
+     - 
+     - 
+     - 46,756 cells
+     - ``first_synthesis.rst``
+   * - P2
+     - bca077b
+     - dematch_partition
+     - placement
+     - +59.8
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 51,352 cells, 7,776 um2
+     - ``placement.rst``
+   * - P3
+     - 194a979
+     - dematch_partition
+     - placement
+     - +41.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 51,381 cells, 7,778 um2
+     - ``placement.rst``
+   * - T3
+     - 194a979
+     - firn_ddm
+     - placement
+     - +128.3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 10,825 cells, 1,767 um2
+     - ``placement.rst``
+   * - A1
+     - 194a979
+     - firn_ddm
+     - sign SRAM pin access
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``sign_sram_access.rst``
+
+The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
+and ``firn_ddm_place_small.png`` are written from the placed databases of runs
+P3 and T3 by ``make pictures`` (``scripts/layout_picture.py``).
+``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

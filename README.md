@@ -1,0 +1,63 @@
+# Firn-DDM
+
+Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for constant-composition shaped DP-64QAM. It takes 16 hard-decided amplitude labels and 16 sign bits per cycle at 1.0 GHz, deals 128-amplitude blocks to four copies of the hardened partition `dematch_partition`, rebuilds each block's data bits with arithmetic dematcher engines exactly as the transmit matcher's fixed-point arithmetic defines them, and returns them with the signs as 64-bit words at a fixed latency of 550 cycles. The top level `firn_ddm` holds the input stage, packet parser and schedule, dealer, a sign delay line in two SRAMs, the merge, memory BIST over all 14 SRAMs and the shift clock ring. It is built in ASAP7.
+
+![Placed top level: four partitions around the spine](runs/firn_ddm_place_small.png)
+
+The slice is placed at full size at both levels. It is not routed and not signed off.
+
+## Targets
+
+Figures name the run in `runs/README.rst` and the commit it was made at. Timing figures cross typical-only SRAM views and are estimates.
+
+| Target | Required | Measured | Run, commit |
+|---|---|---|---|
+| Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, 653e022 |
+| Latency | fixed, at most 600 cycles | 550, every record in every bench run | bench, 653e022 |
+| Partition setup slack, placed, SS | no worse than -50 ps at placement | +41.3 ps | P3, 194a979 |
+| Top setup slack, placed, SS | no worse than -50 ps at placement | +128.3 ps | T3, 194a979 |
+| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 49.4% placed | P3, 194a979 |
+| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 268.4 um, 1.22:1, 9.5 um channels | T3, 194a979 |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,825 top, about 216,300 in all | P3, T3, 194a979 |
+| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, T3, 194a979 |
+| Scan chains | at most 400 flops | 24 a partition, longest 374 | P3, 194a979 |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | sign-off `mutants`, 9e22de4 |
+| Coverage | 90% of lines and branches | 100% lines, 98.95% branches | sign-off `coverage` on the bench, 9e22de4 |
+| Setup and hold in every mode, skew, group separation, IR drop, DRC, LVS | sign-off | not run: no clock tree or routing yet | |
+
+What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`. The turned sign SRAMs have a pin without router access (`runs/sign_sram_access.rst`), which must be settled before the top is routed.
+
+## Use
+
+The test command, which CI runs through `.ci/run`, is:
+
+    make ci
+
+It runs the bench of both levels through the sign-off command, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It takes about 15 minutes on 8 cores.
+
+`make` builds both levels through placement from the committed files. `flow/README.md` describes the stages, the floorplans and the scan insertion, and `make pictures` writes the layout pictures in `runs/`. Make `build/` a link to a folder outside the checkout if you want the results kept elsewhere.
+
+## Documents
+
+| Document | Content |
+|---|---|
+| `doc/interface.rst` | everything seen at the ports of both levels: formats, packets, records, latency, resets, BIST, test modes |
+| `doc/plan.rst` | the implementation plan: units, pipeline and latency, memories, clocks, floorplan, power |
+| `doc/arithmetic.rst` | the dematcher's fixed-point arithmetic and the engine's carry scheme |
+| `doc/constraints.rst` | clocks, modes, port budgets and timing exceptions |
+| `doc/design_review.rst` | the review of the plan, with the test or run that covers each case |
+| `tests/cases/README.rst` | the vector sets and their generator `model/gen_vectors.py` |
+
+## Tools
+
+| Tool | Use |
+|---|---|
+| `signoff` | the project's sign-off; only `SIGNOFF PASS` counts as signed off |
+| Yosys 0.69 with `read_slang` | synthesis |
+| OpenROAD | floorplan, placement, abstracts, checks |
+| Verilator 5.046 | the bench, through `signoff` |
+| Python 3.11 | the reference model and vector generator |
+| KLayout's Python module (`$PYTHON_EXE`) | layout pictures |
+| GNU make | the flow and CI |
+
+The ASAP7 platform is read where it lies, in `$FLOW_HOME/platforms/asap7`.

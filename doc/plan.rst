@@ -116,6 +116,50 @@ block every 32 cycles and an engine every 128, so each context starts a new
 block exactly as its previous block ends, and the tail units take the end of
 every block off the contexts.
 
+Engine implementation
+---------------------
+
+Each engine holds four block contexts, which take turns in a four-stage
+range loop, so every block advances one amplitude every four cycles. Stage 1
+selects the cumulative counts, tests for a misfit and forms both range
+products R x F in carry-save form from Booth digits of F, which was formed a
+turn earlier. Stage 2 adds the products with hi - lo folded into the sums and
+forms the new range, the window and its carry. Stage 3 counts leading zeros,
+shifts and emits bits, and stage 4 packs them and closes the loop.
+
+Settled bits enter a 64-bit partial word as soon as they leave the window,
+and only the position of the outstanding run's lead is kept. A carry flips the
+bits from the lead up to the newest bit, in the partial word, and for words
+already written to the output bit queue it sets a carry mark (a word and a
+bit position) of the block's region. The result port applies the marks as it
+reads the words. Holding words back until their runs settle would let every
+context settle up to three words in one step, more than one write port can
+take. With marks, each context writes at most one word every eight turns.
+The arithmetic that this scheme implements is derived in
+``arithmetic.rst``.
+
+At the 128th amplitude the block's end state moves to the engine's tail unit,
+which applies the final rule, writes the partial and remaining words and
+records the region's k and misfit flag. The engines and tails share the
+output bit queue's write port through a round-robin arbiter with a
+four-word buffer per engine. With every context completing a word in one
+window and a four-word tail at the same time, a word waits at most 17 cycles,
+well within the result deadline. A block that does not fit stops its
+arithmetic, keeps its 128 turns and writes nothing more, and the result port
+returns zero words for its region.
+
+Size
+----
+
+The first synthesis sets ``ENGINES``. With four engines the partition
+synthesized to 53,257 cells and with five to 65,518 (run S1 in ``runs/``).
+Four engines come nearest to the plan's 112,000 placed cells for the slice,
+so ``ENGINES`` is 4. After the stages were shortened the partition has 46,756
+cells in that synthesis and 52,678 in the flow's, and places at 51,381; the
+top places at 10,825. The slice therefore holds about 216,300 placed cells,
+about twice the estimate. The engines' multipliers and state, the write
+buffers and the carry marks take most of it (``runs/first_synthesis.rst``).
+
 Pipeline and latency
 --------------------
 
@@ -129,8 +173,8 @@ the signs with the dematched bits.
    * - Edge
      - Step
    * - n+1 to n+3
-     - classify the beat, pair it into a queue word, carry it to the spine
-       edge of the partition
+     - count the beat and complete the queue word, read the schedule and step
+       the pointers, drive the partition's port registers
    * - n+4
      - partition samples the last word (t = n+4)
    * - t+1 to t+2
@@ -141,12 +185,17 @@ the signs with the dematched bits.
      - 128 amplitudes at one per context turn of 4 cycles
    * - up to t+534
      - tail unit applies the final rule and writes the last words
+   * - n+538
+     - the block's last-beat marker leaves the sign delay (L_sign = 537)
    * - n+540
      - partition samples the merge's request (t+536)
    * - n+543 to n+546
      - partition drives the four result words
-   * - n+547 to n+550
-     - merge packs the record, first word driven on ``out_*``
+   * - n+544 to n+549
+     - merge takes the words, shifts the signs by k mod 64 and packs the
+       record
+   * - n+550
+     - first word driven on ``out_*``
 
 So L = 550. The requirement bounds the whole latency at 600 cycles. The first
 beat of a block with consecutive beats enters at n-7 and its record ends by
@@ -219,7 +268,9 @@ switches while either input is high.
 Scan is full scan with ASAP7 SDFH flops, which have no reset, so every
 register uses a synchronous reset. Chains of at most 400 flops are stitched by
 location after placement, each within its group and between that group's scan
-ports, so no chain hop crosses groups and no lockup latch is needed. The ring
+ports, so no chain hop crosses groups and no lockup latch is needed. A
+partition has 8,953 flops in 24 chains of at most 374, and the top has 2,186
+scan flops in 10 chains. The ring
 and the first stage of every synchronizer stay out of the chains. Adjacent
 groups must stay at least 1.6 ns apart at the flops at both corners, so the
 five trees are matched within 400 ps in shift and within the 100 ps skew
@@ -239,10 +290,11 @@ Floorplan
 
 A partition is a rectangle whose long edge faces the spine, with every port
 on that edge. Its area is the cell area plus the macro area, divided by the
-54% target utilization. The plan's estimate of 24,000 cells at about
-0.13 um2, with 10% for scan, tree and repair, and 617 um2 of SRAM give about
-7,400 um2, for example 98 x 76 um at 1.29:1. The first synthesis replaces
-these figures (see ``runs/``). The block queue and the composition table stand
+54% target utilization. The plan's estimate of 24,000 cells gave about
+7,400 um2. The synthesized partition has 7,774 um2 of cells, so with 10% for
+the tree and repair and 617 um2 of SRAM the core is (7,774 x 1.10 + 617) /
+0.54 = 16,994 um2, 147.7 x 115.0 um, and the die is 149.9 x 117.2 um at
+1.28:1. The block queue and the composition table stand
 at the west end of the spine edge and the output bit queue at its east end,
 flush with the core edges and turned so that their pins face the engines,
 which sit between and above them. The partition is routed on M1 to M6 with
@@ -258,8 +310,9 @@ middle, and the merge and output stage at its east end. The two sign SRAMs lie
 end to end in the east half of the spine, turned R90, so that they are 42 um
 long and 16.72 um tall with their pins toward the merge. Test signals reach
 the spine through the channel between the south-row partitions and the clock
-comes down the channel between the north-row partitions. With the estimated
-partitions the die is about 226 x 186 um, 1.2:1. Top signals use M1 to M7,
+comes down the channel between the north-row partitions. With the partitions
+above, channels of 9.5 um and a 30 um spine, the die is 328.3 x 268.4 um,
+1.22:1. Top signals use M1 to M7,
 and M8 and M9 carry power.
 
 Power and IR drop

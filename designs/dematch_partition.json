@@ -60,12 +60,16 @@
       "tests/cases/profiles.hex",
       "tests/cases/misfit.hex",
       "tests/cases/outq_worst.hex",
-      "tests/cases/edge.hex"
+      "tests/cases/edge.hex",
+      "tests/cases/carry.hex",
+      "tests/cases/boost.hex",
+      "tests/cases/port.hex"
     ],
     "seconds": 2,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=outq_worst +also=boost"
     ]
   },
   "spec": "doc/interface.rst",

@@ -70,14 +70,17 @@
       "tests/cases/profiles.hex",
       "tests/cases/misfit.hex",
       "tests/cases/outq_worst.hex",
-      "tests/cases/edge.hex"
+      "tests/cases/edge.hex",
+      "tests/cases/carry.hex",
+      "tests/cases/boost.hex",
+      "tests/cases/port.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=profiles",
-      "+test=gaps",
+      "+test=gaps +also=carry",
       "+test=bad_packets",
       "+test=misfit",
       "+test=reset_core",
@@ -85,8 +88,8 @@
       "+test=bist",
       "+test=bist_fault +sram_fault=u_partition2.u_outq.u_macro",
       "+test=bist_fault +sram_fault=u_sign_delay.u_sign1.u_macro",
-      "+test=outq_worst",
-      "+test=restart"
+      "+test=outq_worst +also=boost",
+      "+test=restart +also=port"
     ]
   },
   "spec": "doc/interface.rst",

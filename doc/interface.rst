@@ -567,6 +567,7 @@ the edge that faces the spine.
      - sticky fail flags: bit 0 block queue, bit 1 composition table, bit 2
        output bit queue
 
+``blk_data`` and ``blk_profile`` are ignored while ``blk_valid`` is low.
 Consecutive blocks of one partition arrive at least 32 cycles apart: if the
 last words of blocks m and m+1 are sampled at edges t and t', then t' >= t + 32.
 Block words and table writes share one ordered path: ``blk_valid`` and

@@ -20,7 +20,7 @@ from firn_model import (  # noqa: E402
     schedule_entry_packet, schedule_length_packet, schedule_restart_packet)
 
 CASES = os.path.normpath(os.path.join(MODEL, "..", "tests", "cases"))
-SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge")
+SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge", "carry", "boost", "port")
 SIZE_LIMIT = 1 << 20
 
 failures = []

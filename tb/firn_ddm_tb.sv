@@ -122,6 +122,7 @@ class firn_ddm_bench;
   // Full-rate block order
   int plan [$];
   int plan_period;
+  bit plan_in_order;
   logic [45:0] plan_words [32];
   int plan_index [32];
   int pick_offset;
@@ -739,6 +740,7 @@ class firn_ddm_bench;
         plan_index[s] = int'(vector_head(s)[50:46]);
       end
       plan_period = period;
+      plan_in_order = 1;
       $display("plan: set order, schedule period %0d, %0d blocks", period, plan.size());
       return;
     end
@@ -769,6 +771,7 @@ class firn_ddm_bench;
       plan_index[s] = int'(vector_head(group_members[s][0])[50:46]);
     end
     plan_period = groups;
+    plan_in_order = 0;
     $display("plan: regrouped by profile, schedule period %0d, %0d blocks", groups, plan.size());
   endfunction
 
@@ -1212,6 +1215,23 @@ class firn_ddm_bench;
     send_plan(0, 64);
   endfunction
 
+  // Send a second set in its own order after a core reset. A set that
+  // repeats its profiles gets a matching schedule and goes at full rate. Any
+  // other set keeps the one entry that the reset leaves, and a profile write
+  // is placed before the last beat of each block that changes the word.
+  function void run_second_set();
+    note($sformatf("core reset, then set %s in order", set_name));
+    core_reset(4);
+    idle(2);
+    make_plan(block_total);
+    if (plan_in_order) begin
+      load_plan_schedule();
+      idle(4);
+    end
+    for (int n = 0; n < block_total; n++)
+      send_vector(n);
+  endfunction
+
   // Restarts at full rate, the packet alternately between and inside blocks
   function void run_restart();
     make_plan(max_blocks);
@@ -1283,6 +1303,7 @@ module firn_ddm_tb;
   firn_ddm_bench bench;
   real period_ns;
   string test_name;
+  string second_set;
   longint edge_count = 0;
   longint watchdog_cycles = 60000;
   logic [63:0] vectors [VECTOR_LINES];
@@ -1501,6 +1522,14 @@ module firn_ddm_tb;
       end
       default: bench.fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Follow with a second set
+    if ($value$plusargs("also=%s", second_set)) begin
+      drain();
+      bench.set_name = second_set;
+      load_vectors();
+      bench.run_second_set();
+    end
     drain();
     if (test_name == "workload")
       report_workload();

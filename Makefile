@@ -70,6 +70,30 @@ $(ABSTRACT) &: build/dematch_partition/stamps/abstract
 	done
 abstract: $(ABSTRACT)
 
+# Clock tree, routing and final layout of the partition
+PARTITION := build/dematch_partition
+FLOW_partition := $(FLOW_dematch_partition) $(SDC_dematch_partition)
+
+$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb FORCE
+	@scripts/stamp $@ $(PARTITION)/3_place.odb flow/cts.tcl flow/report.tcl $(FLOW_partition)
+$(PARTITION)/4_cts.odb: $(PARTITION)/stamps/cts
+	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/4_cts.log flow/cts.tcl
+
+$(PARTITION)/stamps/route: $(PARTITION)/4_cts.odb FORCE
+	@scripts/stamp $@ $(PARTITION)/4_cts.odb flow/route.tcl flow/report.tcl $(FLOW_partition)
+$(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
+	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/5_route.log flow/route.tcl
+
+$(PARTITION)/stamps/final: $(PARTITION)/5_route.odb FORCE
+	@scripts/stamp $@ $(PARTITION)/5_route.odb flow/final.tcl flow/report.tcl $(FLOW_partition)
+$(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/stamps/final
+	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/6_final.log flow/final.tcl
+
+.PHONY: dematch_partition-cts dematch_partition-route dematch_partition-final
+dematch_partition-cts: $(PARTITION)/4_cts.odb
+dematch_partition-route: $(PARTITION)/5_route.odb
+dematch_partition-final: $(PARTITION)/6_final.odb
+
 # Show the floorplan check failing on a database with a turned SRAM and a moved port
 check-demo: build/dematch_partition/3_1_global.odb
 	tests/check_floorplan_demo.sh
@@ -93,10 +117,11 @@ ci-partition:
 	@scripts/timed "floorplan and scan check, partition" $(MAKE) --no-print-directory dematch_partition-check
 
 ci-top:
-	@scripts/timed "sign-off design and bench, partition" \
-	  signoff run signoff/dematch_partition.toml -j 4 --only lock,design,bench --out build/signoff-ci/partition
-	@scripts/timed "sign-off design and bench, top" \
-	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench --out build/signoff-ci/top
+	@scripts/timed "sign-off design, bench and mutants, partition" \
+	  signoff run signoff/dematch_partition.toml -j 4 --only lock,design,bench,mutants --out build/signoff-ci/partition
+	@scripts/timed "sign-off design, bench and mutants, top" \
+	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench,mutants --out build/signoff-ci/top
+	@scripts/timed "shift ring check and its failing copies" $(MAKE) --no-print-directory check-ring
 	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
 	@scripts/timed "early sign-off, top" \
 	  signoff run signoff/firn_ddm.toml -j 4 --early build/firn_ddm/1_synth.v --out build/signoff-ci/top-early
@@ -113,3 +138,12 @@ pictures: build/dematch_partition/3_place.odb build/firn_ddm/3_place.odb
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/dematch_partition.def runs/dematch_partition_place.png 900
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/firn_ddm.def runs/firn_ddm_place.png 900 build/dematch_partition/dematch_partition.lef
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/firn_ddm.def runs/firn_ddm_place_small.png 420 build/dematch_partition/dematch_partition.lef
+
+# Shift ring check on the ring, and on two broken copies that it must reject
+.PHONY: check-ring
+check-ring:
+	tests/shift_ring.sh
+	@for broken in tests/cases/shift_ring_broken_*.sv; do \
+	  if tests/shift_ring.sh $$broken; then echo "shift ring check passed the broken $$broken"; exit 1; fi; \
+	  echo "shift ring check rejected $$broken, as it must"; \
+	done

@@ -65,11 +65,18 @@
       "tests/cases/boost.hex",
       "tests/cases/port.hex"
     ],
-    "seconds": 2,
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=outq_worst +also=boost"
+      "+test=profiles",
+      "+test=gaps +also=carry",
+      "+test=misfit",
+      "+test=reset_core",
+      "+test=bist",
+      "+test=bist_fault +sram_fault=u_partition2.u_outq.u_macro",
+      "+test=outq_worst +also=boost",
+      "+test=restart +also=port"
     ]
   },
   "spec": "doc/interface.rst",

@@ -74,7 +74,7 @@ Findings of the first review
      - The ring runs on its own signal ``test_shift``, finishes the rotation
        in progress and parks with every phase low before ``scan_en`` may
        change (see S2).
-     - Ring assertions in ``shift_ring``. *Scan shift simulation that
+     - Ring check ``tests/shift_ring.sh`` in CI. *Scan shift simulation that
        shifts, captures and shifts again through every chain.*
    * - R6
      - serious
@@ -82,7 +82,7 @@ Findings of the first review
        ring bits can glitch when one bit falls as the next rises.
      - A five-bit ring in which each phase is one register bit, with the
        generated clock defined on a buffer after the bit.
-     - Ring assertions in ``shift_ring``. Shift-mode SDC read by sign-off
+     - Ring check ``tests/shift_ring.sh`` in CI. Shift-mode SDC read by sign-off
        ``sdc`` and ``clocks``. *Scan shift simulation.*
    * - R7
      - serious
@@ -148,8 +148,8 @@ Findings of the second reading
      - ``test_shift`` runs the ring. It decides at the rotation boundary
        whether to start another rotation, completes every pulse and parks.
        ``scan_en`` changes only afterwards.
-     - Ring assertions (equal edge counts, 4 ns pulses, stop never cuts a
-       pulse). *Scan shift simulation.*
+     - Ring check ``tests/shift_ring.sh`` in CI (equal edge counts, 4 ns
+       pulses, a stop never cuts a pulse). *Scan shift simulation.*
    * - S3
      - serious
      - The plan gave no starting range, and the full interval does not fit a
@@ -166,8 +166,8 @@ Findings of the second reading
      - The ring starts from 00000 by shifting in two ones on successive
        edges, then rotates, and stops by shifting in zeros at a rotation
        boundary.
-     - Ring assertions, measured from the first pulse. *Scan shift
-       simulation.*
+     - Ring check ``tests/shift_ring.sh`` in CI, measured from the first
+       pulse. *Scan shift simulation.*
    * - S5
      - serious
      - BIST run after block 0 was dealt overwrote the queues and sign rows
@@ -205,7 +205,9 @@ Status of the named checks
    * - Check
      - Status
    * - Bench runs and RTL assertions
-     - written with the RTL; results in ``runs/``
+     - in CI through the sign-off's ``bench`` check
+   * - Ring check
+     - ``tests/shift_ring.sh`` in CI, with two broken rings that it rejects
    * - Model self-test
      - ``model/test_model.py``
    * - Floorplan check

@@ -21,7 +21,7 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 | Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,825 top, about 216,300 in all | P3, T3, 194a979 |
 | SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, T3, 194a979 |
 | Scan chains | at most 400 flops | 24 a partition, longest 374 | P3, 194a979 |
-| Mutants | 26 of 30, 14 of 20 in control | 24 of 30, 18 of 20 | sign-off `mutants`, 9e22de4 |
+| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | sign-off `mutants`, 4b7f7f6 |
 | Coverage | 90% of lines and branches | 100% lines, 98.95% branches | sign-off `coverage` on the bench, 9e22de4 |
 | Setup and hold in every mode, skew, group separation, IR drop, DRC, LVS | sign-off | not run: no clock tree or routing yet | |
 

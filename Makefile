@@ -98,7 +98,7 @@ dematch_partition-final: $(PARTITION)/6_final.odb
 check-demo: build/dematch_partition/3_1_global.odb
 	tests/check_floorplan_demo.sh
 
-# Check router access and supply vias of the turned sign SRAMs on the top floorplan, and draw their pin edge
+# Check router access and supply vias of the sign SRAMs on the top floorplan, and draw their pin edge
 sign-access: build/firn_ddm/2_floorplan.odb
 	openroad -exit -no_splash scripts/sign_sram_access.tcl; status=$$?; \
 	  $(PYTHON_EXE) scripts/sign_sram_picture.py && exit $$status

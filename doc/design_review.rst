@@ -92,7 +92,8 @@ Findings of the first review
      - Both sign SRAMs lie end to end in the east half of a 30 um spine,
        turned R90. The die is about 1.2:1.
      - Floorplan check in CI (channels, spine, macro orientation), and the
-       pin-access and power-connection run on the trial floorplan.
+       pin-access and power-connection run on the trial floorplan, which
+       turned the SRAMs back (F1).
    * - R8
      - serious
      - A wrong label makes a remaining count zero, so R becomes 0,
@@ -187,6 +188,37 @@ Findings of the second reading
        settled bit.
      - Model cross-check of the hardware scheme. Vector set ``misfit``
        (swapped labels) in the bench.
+
+Finding of the trial floorplan
+------------------------------
+
+The plan asked for pin access and the power connection of the turned sign
+SRAMs to be shown on the trial floorplan. That run changed the plan, and the
+change was put through the same kind of review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 9 30 27 30
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - Turned R90, no signal pin of a sign SRAM has a router access point.
+       Each pin is a 24 nm M4 square inside the macro's full M4 obstruction,
+       and M4 is horizontal and rectangle-only, so the only way out of the
+       pin edge runs across the M4 tracks. All 139 pins of an SRAM are
+       reached in R0, R180, MX and MY, and none in any turned orientation.
+     - The sign SRAMs stand unturned in the east half of a spine of about
+       45 um, the alternative that the plan named. The die grows to about
+       328 x 284 um and stays wider than tall. Channels and partition
+       placement are unchanged.
+     - ``make sign-access`` (every pin of both SRAMs tested on its own, and
+       the supply vias counted), and the floorplan check in CI holding the
+       spine height and the orientation. Record ``runs/sign_sram_access.rst``.
 
 Findings that did not hold
 --------------------------

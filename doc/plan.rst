@@ -304,15 +304,19 @@ The top is two rows of two partitions on either side of a spine that runs
 west to east. The north row stands as drawn and the south row is mirrored
 about the x-axis, so every partition's port edge faces the spine and the port
 order along it is kept. Channels between partitions and to the die edge are
-at most 10 um. The spine band is about 30 um tall. It holds the input stage
+at most 10 um. The spine band is 45 um tall. It holds the input stage
 at its west end, configuration, dealer, BIST, reset and test clocking near the
-middle, and the merge and output stage at its east end. The two sign SRAMs lie
-end to end in the east half of the spine, turned R90, so that they are 42 um
-long and 16.72 um tall with their pins toward the merge. Test signals reach
+middle, and the merge and output stage at its east end. The two sign SRAMs
+stand side by side in the east half of the spine, mirrored (MY) so that their
+pin edges face east toward the merge. They cannot be turned by a right
+angle: each pin is a small M4 square inside the macro's M4 obstruction and M4
+runs only horizontally, so a turned SRAM leaves the router no access point on
+any pin (``runs/sign_sram_access.rst``). Standing, they set the spine at
+42 um plus two 1.5 um halos, 45 um. Test signals reach
 the spine through the channel between the south-row partitions and the clock
 comes down the channel between the north-row partitions. With the partitions
-above, channels of 9.5 um and a 30 um spine, the die is 328.3 x 268.4 um,
-1.22:1. Top signals use M1 to M7,
+above, channels of 9.5 um and a 45 um spine, the die is 328.3 x 283.5 um,
+1.16:1. Top signals use M1 to M7,
 and M8 and M9 carry power.
 
 Power and IR drop

@@ -1,4 +1,4 @@
-"""Picture of a turned sign SRAM's pin edge."""
+"""Picture of a sign SRAM's pin edge."""
 import glob
 import os
 import sys
@@ -23,7 +23,7 @@ layout = db.Layout()
 layout.read(definition, options)
 print(f"picture: read {definition}")
 
-# Find the west sign SRAM's lower east corner, where the pins end next to the supply straps
+# Find the west sign SRAM's lower east corner, where rd_out[0] leaves the pin edge toward the second SRAM
 top = layout.top_cell()
 corner = None
 for instance in top.each_inst():
@@ -33,16 +33,20 @@ for instance in top.each_inst():
             corner = box
 if corner is None:
     sys.exit("picture: no fakeram_256x64 in the layout")
-window = db.DBox(corner.right - 6.0, corner.bottom - 2.0, corner.right + 1.0, corner.bottom + 3.0)
+window = db.DBox(corner.right - 2.8, corner.bottom - 0.3, corner.right + 1.2, corner.bottom + 2.5)
 
-# Show M4 to M7 and their vias, without the SRAM's own obstruction
+# Show M4 to M7 with their vias, and the SRAM's M4 obstruction in red
 view = lay.LayoutView()
 view.load_layout(definition, options, True)
 view.max_hier()
-shown = ("M4", "V4", "M5", "V5", "M6", "V6", "M7")
+shown = ("M4", "V4", "M5", "V5", "M6", "V6", "M7", "M4.OBS")
 for layer in view.each_layer():
     name = layer.source.split("@")[0].split(" ")[0]
-    layer.visible = name.split(".")[0] in shown and not name.endswith((".OBS", ".LABEL"))
+    layer.visible = name in shown or (name.split(".")[0] in shown and name.endswith(".PIN"))
+    if name == "M4.OBS":
+        layer.fill_color = 0xB04040
+        layer.frame_color = 0xFF8080
+        layer.dither_pattern = 2
 view.zoom_box(window)
 view.save_image(picture, 1400, 1000)
 print(f"picture: wrote {picture} for the window {window}")

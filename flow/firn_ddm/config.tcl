@@ -12,7 +12,8 @@ set keep_hierarchy_cost 2000
 # Floorplan
 set channel 9.5
 set edge_gap 2.0
-set spine_height 30.0
+# Fit the unturned sign SRAMs, 42 um tall, with a 1.5 um halo above and below
+set spine_height 45.0
 set core_margin 1.08
 set macro_halo 1.5
 set partition_halo 0.5

@@ -31,7 +31,7 @@ place_macro -macro_name u_partition3 -location [list $east_x $south_y] -orientat
 set spine_south [expr {$south_y + $partition_height}]
 set spine_north $north_y
 
-# Lay the sign SRAMs end to end along the north side of the spine's east half, turned so that their pins face down into the spine
+# Stand the sign SRAMs side by side in the spine's east half, mirrored (MY) so that their pins face east to the merge
 set signs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -39,26 +39,29 @@ foreach inst [$block getInsts] {
   }
 }
 set signs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $signs]
-set sign_length [macro_height [lindex $signs 0]]
-set sign_depth [macro_width [lindex $signs 0]]
+set m5_origin [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] 0]
+set m4_origin [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0]
+set track_pitch [ord::microns_to_dbu 0.048]
 set sign_x [expr {$die_width / 2 + $channel}]
-set sign_y [expr {$spine_north - $macro_halo - $sign_depth}]
-set m5_tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
-set m5_origin [ord::dbu_to_microns [lindex [$m5_tracks getGridX] 0]]
-set m5_pitch 0.048
+set sign_y [expr {$spine_south + $macro_halo}]
 foreach inst $signs {
-  place_macro -macro_name [$inst getName] -location [list $sign_x $sign_y] -orientation R90
+  place_macro -macro_name [$inst getName] -location [list $sign_x $sign_y] -orientation MY
 
-  # Shift the SRAM so that its pins, now along the bottom edge, stand on M5 tracks. The macro placer
-  # snaps no turned macro to the tracks.
+  # Put every pin center on an M4 and an M5 track, moving up only so that the south halo stays clear of the partition
   set pin [[$inst findITerm clk] getBBox]
-  set pin_x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
-  set shift [expr {$m5_origin + round(($pin_x - $m5_origin) / $m5_pitch) * $m5_pitch - $pin_x}]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set shift_x [expr {$m5_origin + round(double($pin_x - $m5_origin) / $track_pitch) * $track_pitch - $pin_x}]
+  set shift_y [expr {$m4_origin + int(ceil(double($pin_y - $m4_origin) / $track_pitch)) * $track_pitch - $pin_y}]
   lassign [$inst getLocation] origin_x origin_y
   $inst setPlacementStatus PLACED
-  $inst setLocation [expr {$origin_x + [ord::microns_to_dbu $shift]}] $origin_y
+  $inst setLocation [expr {$origin_x + $shift_x}] [expr {$origin_y + $shift_y}]
   $inst setPlacementStatus FIRM
-  set sign_x [expr {$sign_x + $sign_length + 2 * $macro_halo}]
+  set box [$inst getBBox]
+  puts [format "Sign SRAM %s: MY at (%.3f, %.3f) um, %.3f um below and %.3f um above it" [$inst getName] \
+    [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+    [expr {[ord::dbu_to_microns [$box yMin]] - $spine_south}] [expr {$spine_north - [ord::dbu_to_microns [$box yMax]]}]]
+  set sign_x [expr {[ord::dbu_to_microns [$box xMax]] + 2 * $macro_halo}]
 }
 
 # Cut rows and block placement around the macros

@@ -1,24 +1,149 @@
 # Clock tree stage
 
 source flow/setup.tcl
-read_corner SS
+
+# Read the slow and fast corners
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [cell_libs $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macros {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
 read_db $out/3_place.odb
 set_parasitics
 read_sdc $sdc_file
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
+set block [ord::get_db_block]
 
-# Build the tree with BUFx12 on M5, which has far less resistance than the platform's clock estimate
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
-set_propagated_clock [all_clocks]
+# Take the SRAM clock pins off the port net. The tree builder would put them
+# on a macro tree of their own, clocked well apart from the flops.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach name $sram_clock_pin_names {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend sram_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "CTS: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# Drop the shift clock, which shares the port with clk, while the tree is
+# built. The tree builder stops on a second clock on one pin (CTS-0114), and
+# the constraints are read again below.
+delete_clock [get_clocks shift_clk]
+
+# Build the tree
+puts "CTS: building the tree"
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -apply_ndr none
+
+# Give each SRAM its own buffer, fed from the net ahead of the leaf buffer
+# of its nearest flop. Joined straight to a leaf net, an SRAM was clocked
+# late with a slow edge, and its write data missed hold at FF.
+set flop_clocks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+      lappend flop_clocks [list {*}[$iterm getAvgXY] [$iterm getNet]]
+    }
+  }
+}
+set sram_clock_pins_by_inst [dict create]
+foreach iterm $sram_clock_pins {
+  dict lappend sram_clock_pins_by_inst [[$iterm getInst] getName] $iterm
+}
+dict for {name iterms} $sram_clock_pins_by_inst {
+  # Find the nearest flop to the clock pins
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $iterms]}]
+    set y [expr {$y + $pin_y / [llength $iterms]}]
+  }
+  set best {}
+  foreach entry $flop_clocks {
+    lassign $entry found flop_x flop_y net
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best eq {} || $distance < [lindex $best 0]} {
+      set best [list $distance $net $flop_x $flop_y]
+    }
+  }
+  lassign $best distance leaf_net flop_x flop_y
+
+  # Step back from the leaf net to the net that feeds its buffer
+  set leaf_buffer [[$leaf_net getFirstOutput] getInst]
+  set feed_net [[$leaf_buffer findITerm A] getNet]
+
+  # Drive the pins from a new buffer on that net, beside the flop
+  set suffix [regsub -all {[^A-Za-z0-9]} $name _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$suffix]
+  set sram_net [odb::dbNet_create $block clknet_sram_$suffix]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed_net
+  [$buffer findITerm Y] connect $sram_net
+  foreach iterm $iterms {
+    $iterm connect $sram_net
+  }
+  $buffer setLocation $flop_x $flop_y
+  $buffer setPlacementStatus PLACED
+  puts [format "CTS: %s clocked from %s through its own buffer, %.1f um from the nearest flop" \
+    $name [$feed_net getName] [ord::dbu_to_microns $distance]]
+}
+
+# Legalize the tree buffers
 detailed_placement
 
 # Read the constraints again with the tree built, so that port budgets count from the real arrivals
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin_ps
+
+# Repair setup at SS, then hold at every corner
+puts "CTS: repairing setup"
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+puts "CTS: repairing hold"
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose
 
+# Report timing, tree and inserted cells
+estimate_parasitics -placement
 source flow/report.tcl
 report_stage cts
+set clock_report $out/reports/cts_clock.txt
+report_clock_skew -digits 1 > $clock_report
+foreach corner {SS FF} {
+  report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> $clock_report
+}
+report_tns -min -digits 1 >> $clock_report
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 > $out/reports/cts_hold_paths.txt
+
+# Count the inserted cells by kind
+set counts [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(clkbuf|clkload|hold|rebuffer|split|wire|max_length|place)} [$inst getName] -> kind]} {
+    dict incr counts $kind
+  }
+}
+set report [open $clock_report a]
+puts $report "inserted cells $counts"
+close $report
+exec cat $clock_report >@ stdout
+
 write_db $out/4_cts.odb

@@ -87,6 +87,39 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 
      - 
      - ``sign_sram_access.rst``
+   * - T4
+     - (this commit)
+     - firn_ddm
+     - placement, sign SRAMs unturned in a 45 um spine
+     - +211.0
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 10,779 cells, 1,782 um2
+     - ``placement.rst``, ``sign_sram_access.rst``
+   * - R1
+     - 723e930
+     - dematch_partition
+     - final, GDS
+     - +7.5
+     - 0
+     - -1.7 ps (FF)
+     - 0
+     - 0
+     - 53,972 cells, 8,021 um2
+     - ``partition_route.rst``
+   * - R2
+     - 723e930
+     - dematch_partition
+     - final, GDS
+     - +12.0
+     - 0
+     - +1.1 ps (FF)
+     - 0
+     - 0
+     - 54,157 cells, 8,108 um2
+     - ``partition_route.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` are written from the placed databases of runs

@@ -56,6 +56,16 @@ the packet parser (11 and 12 levels).
      - 0%
      - 0%
 
+T4 placed the top again after the sign SRAMs were stood unturned in a 45 um
+spine (``sign_sram_access.rst``), with the same partition abstract::
+
+    setup WNS 211.0 ps, TNS 0.0 ps
+    core 91761.9 um2, cells 1782.1 um2, macros 71667.5 um2, utilization 80.0%
+    cells 10779: LVT 10553 (97.9%), RVT 226 (2.1%), SLVT 0 (0.0%)
+
+The die is 328.3 x 283.5 um, 1.16:1. The top was synthesized again for this
+run, so the gain in slack cannot be credited to the floorplan alone.
+
 Not checked: hold, clock skew and group separation (no clock tree yet), and
 the interface timing across the partition boundary, which the abstract from
 placement with ideal clocks makes optimistic.

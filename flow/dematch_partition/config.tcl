@@ -31,3 +31,22 @@ set scan_pass_through {}
 set max_fanout 24
 set place_density 0.62
 set setup_margin_ps 0
+
+# Clock tree
+set sram_clock_pin_names {rclk wclk}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 10
+set cts_cluster_diameter 30
+set hold_margin_ps 10
+set hold_buffer_percent 20
+
+# Routing
+set bottom_routing_layer M2
+set bottom_clock_layer M4
+set routing_adjustment 0.3
+set detailed_route_iterations 64
+
+# Final
+set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

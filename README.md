@@ -15,17 +15,17 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 | Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, 653e022 |
 | Latency | fixed, at most 600 cycles | 550, every record in every bench run | bench, 653e022 |
 | Partition setup slack, placed, SS | no worse than -50 ps at placement | +41.3 ps | P3, 194a979 |
-| Top setup slack, placed, SS | no worse than -50 ps at placement | +128.3 ps | T3, 194a979 |
+| Top setup slack, placed, SS | no worse than -50 ps at placement | +211.0 ps | T4 |
 | Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 49.4% placed | P3, 194a979 |
-| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 268.4 um, 1.22:1, 9.5 um channels | T3, 194a979 |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,825 top, about 216,300 in all | P3, T3, 194a979 |
-| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, T3, 194a979 |
+| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4 |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,779 top, about 216,300 in all | P3, 194a979; T4 |
+| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, 194a979; T4 |
 | Scan chains | at most 400 flops | 24 a partition, longest 374 | P3, 194a979 |
 | Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | sign-off `mutants`, 4b7f7f6 |
 | Coverage | 90% of lines and branches | 100% lines, 98.95% branches | sign-off `coverage` on the bench, 9e22de4 |
 | Setup and hold in every mode, skew, group separation, IR drop, DRC, LVS | sign-off | not run: no clock tree or routing yet | |
 
-What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`. The turned sign SRAMs have a pin without router access (`runs/sign_sram_access.rst`), which must be settled before the top is routed.
+What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
 
 ## Use
 
@@ -33,7 +33,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench of both levels through the sign-off command, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It takes about 15 minutes on 8 cores.
+It runs the bench and the mutant check of both levels through the sign-off command, the shift ring check, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It took 15.5 minutes from a clean checkout on this 15-core machine (two lanes of 4 threads).
 
 `make` builds both levels through placement from the committed files. `flow/README.md` describes the stages, the floorplans and the scan insertion, and `make pictures` writes the layout pictures in `runs/`. Make `build/` a link to a folder outside the checkout if you want the results kept elsewhere.
 

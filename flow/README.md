@@ -14,9 +14,12 @@ You run every stage through make. A stage is redone only when the content of one
 | `make LEVEL-global` | global placement and scan stitching |
 | `make LEVEL-place` | repair, detailed placement and the placement reports |
 | `make abstract` | the partition's LEF and Liberty views from its placed database |
+| `make dematch_partition-cts` | the partition's clock tree, with setup and hold repair |
+| `make dematch_partition-route` | the partition's global and detailed routing |
+| `make dematch_partition-final` | fill, final database, GDS and extracted timing of the partition |
 | `make LEVEL-check` | the floorplan and scan check on the level's newest database |
 | `make check-demo` | the same check on a spoiled copy of the partition, which must fail |
-| `make sign-access` | router access and supply vias of the turned sign SRAMs, with a picture of their pin edge |
+| `make sign-access` | router access and supply vias of the sign SRAMs, with a picture of their pin edge |
 | `make ci` | everything that CI runs, with the time of each step |
 
 `THREADS` (default 8) sets OpenROAD's thread count. Use `THREADS=4` when you run two levels side by side.
@@ -28,8 +31,11 @@ You run every stage through make. A stage is redone only when the content of one
 | global placement | `flow/global.tcl`, `flow/scan_stitch.tcl` | `3_1_global.odb`, `scan_chains.txt` |
 | placement | `flow/place.tcl`, `flow/report.tcl` | `3_place.odb`, `3_place.v`, `reports/place_*.txt` |
 | abstract | `flow/abstract.tcl` | `dematch_partition.lef`, `dematch_partition_{SS,TT,FF}.lib` |
+| clock tree (partition) | `flow/cts.tcl` | `4_cts.odb`, `reports/cts_*.txt` |
+| routing (partition) | `flow/route.tcl` | `5_1_global.odb`, `5_route.odb`, `reports/route_*` |
+| final (partition) | `flow/final.tcl` | `6_final.{odb,def,v,gds,spef}`, `reports/final_*.txt` |
 
-`flow/cts.tcl` and `flow/eco.tcl` are the starting points of the clock tree and of repair rounds, and have no make target yet. Logs go to `build/LEVEL/logs/`.
+`flow/eco.tcl` is the starting point of repair rounds and has no make target yet. Logs go to `build/LEVEL/logs/`.
 
 Settings live in `flow/LEVEL/config.tcl`, grouped by stage. `flow/platform.tcl` names the kit's files and `flow/setup.tcl` reads them.
 
@@ -78,14 +84,17 @@ Each SRAM has a 1.5 um halo, in which the rows are cut and a hard placement bloc
 
 ## Top floorplan
 
-The die is derived from the partition's real size (w by h): its width is 2w + 3 x 9.5 um and its height 2h + 30 um + 2 x 2 um. The channels between the partitions of a row and from the outer partitions to the west and east edges are drawn at 9.5 um, so that the macro placer's snapping to tracks keeps them under the 10 um limit. The spine between the rows is 30 um, and 2 um remain to the north and south edges.
+The die is derived from the partition's real size (w by h): its width is 2w + 3 x 9.5 um and its height 2h + 45 um + 2 x 2 um, rounded up to the 0.54 um row pair. The channels between the partitions of a row and from the outer partitions to the west and east edges are drawn at 9.5 um, so that the macro placer's snapping to tracks keeps them under the 10 um limit. The spine between the rows holds the unturned sign SRAMs, 42 um tall, with a 1.5 um halo above and below, which makes it 45 um (45.14 um after rounding). 2 um remain to the north and south edges.
 
 | Quantity | Value |
 |---|---|
 | partition | 149.904 x 117.180 um |
-| die | 2 x 149.904 + 28.5 = 328.320 by 2 x 117.180 + 34 = 268.380 um, aspect 1.22 |
+| die | 2 x 149.904 + 28.5 = 328.320 by 2 x 117.180 + 49 = 283.360, rounded to 283.500 um, aspect 1.16 |
+| spine | 42 + 2 x 1.5 = 45 um, 45.14 um as drawn |
 
-`u_partition0` and `u_partition1` form the north row as drawn (R0). `u_partition2` and `u_partition3` form the south row, mirrored about the x axis (MX), so that every partition's port edge faces the spine with the port order kept. The two sign SRAMs (`fakeram_256x64`) are turned R90, which makes them 42 um long and 16.72 um tall, and lie end to end along the north side of the spine's east half. Their pins then face down into the spine, where the merge sits. The macro placer does not snap a turned macro, so the floorplan shifts each SRAM until its pins stand on M5 tracks, which is how the router reaches them.
+`u_partition0` and `u_partition1` form the north row as drawn (R0). `u_partition2` and `u_partition3` form the south row, mirrored about the x axis (MX), so that every partition's port edge faces the spine with the port order kept. The two sign SRAMs (`fakeram_256x64`) stand side by side in the spine's east half, starting 9.5 um east of the die's middle, with 3 um (two halos) between them. They are mirrored about the y axis (MY), which puts their pin edge on the east side, toward the merge and output stage at the spine's east end. The floorplan then moves each SRAM up by less than one track, so that every pin center lies on an M4 and an M5 track.
+
+You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square inside the macro's M4 obstruction, and M4 only runs horizontally, so a turned SRAM leaves the router no access point on any pin. The floorplan check holds the SRAMs to MY.
 
 | Ports | Edge | Range |
 |---|---|---|
@@ -94,9 +103,9 @@ The die is derived from the partition's real size (w by h): its width is 2w + 3 
 | `test_*`, `scan_*`, `bist_*` | south | the channel between `u_partition2` and `u_partition3` |
 | `clk`, `rst_n` | north | the channel between `u_partition0` and `u_partition1` |
 
-Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 10.8 um pitch). M5 straps feed the rails of the spine and channels, M7 straps over the partitions join their M6 pins, and M6 straps over each turned SRAM cross its M4 supply pins, which run upright once the SRAM is turned. The spine's M5 straps stop 2 um short of every macro, and the first M6 strap over an SRAM stands 2 um from its pin edge, because a strap or via stack closer than that takes the pins' M5 access away.
+Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 10.8 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps are counted from the SRAM's west edge and end 2.45 um short of the pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
 
-`make sign-access` runs the router's pin access on the top floorplan, counts the supply vias on each turned SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`.
+`make sign-access` runs the router's pin access on the SRAMs and their surroundings in the top floorplan, counts the supply vias on each SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`. It must report 139 of 139 signal pins reached for each SRAM.
 
 ## Placement
 
@@ -110,6 +119,63 @@ Placement is judged at the SS corner with the flow constraints `constraints/LEVE
 The table holds the results for the RTL and constraints as they stand, with ideal clocks. `reports/place_summary.txt` gives WNS and TNS, the utilization, the share of each threshold flavour and the 20 worst endpoints with their depth and RTL unit, once over all paths and once between registers only. `reports/place_paths.txt` has the full worst paths.
 
 The partition's abstract is written from `3_place.odb` with `flow/abstract.tcl`, in one OpenROAD session for each corner. The constraints are read with `::timing_view` set, which leaves the driving cell off the clock port, because `write_timing_model` would add its delay to every arc.
+
+## Partition clock tree and routing
+
+The partition goes on from `3_place.odb` through three more stages, which you run in order with `make dematch_partition-cts`, `make dematch_partition-route` and `make dematch_partition-final`. Each stage reads the slow (SS) and fast (FF) corners in one session, so that setup is repaired at SS and hold at both. The final stage adds the typical corner (TT) for the clock slew. The register files have a typical view only, which is read for every corner, and the flow SDC widens their derates to 10%.
+
+### Clock tree
+
+The tree is built by `clock_tree_synthesis` with a `BUFx12f` root and `BUFx4` and `BUFx12f` buffers, and its wires are estimated on M5. Sinks are clustered by ten within 30 um, which keeps the clock-pin slew at TT under 60 ps once routed. With the builder's own choice of 50 um, a few pins reached 72 ps.
+
+The clock pins of the three register files (`rclk`, `wclk`) are taken off the clock net first, because the tree builder would otherwise give them a macro tree of their own, clocked apart from the flops. After the tree is built, each register file gets a `BUFx12f` of its own beside its nearest flop, fed from the net that drives that flop's leaf buffer. The register files then sit on the register tree at the depth of a leaf. Joining them straight to the nearest flop's leaf net was tried first, and the long leaf wire clocked them late with a slow edge, which cost hold on their write data at FF.
+
+The flow SDC creates `shift_clk` on the same port as `clk`, and the tree builder stops on a second clock on one pin (CTS-0114). The stage therefore deletes `shift_clk` before the tree is built and reads the SDC again afterwards with `::clock_tree_built` set, which restores it and counts the port budgets from the real clock arrivals. The tree is built with `-apply_ndr none` to avoid ODB-0445 in the repair that follows.
+
+Setup is repaired first, then hold with a 10 ps margin at both corners. Because the flow SDC leaves `scan_en` free, the scan shift hops (`QN` to the next flop's `SI`) are timed and repaired at FF like every other hold path.
+
+### Routing
+
+Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed above the block's M6 supply pins. Every layer loses 30% of its global-route capacity to leave room for the detailed router. After global routing, the stage repairs slew, setup and hold again with global-route parasitics, legalizes and reroutes the changed nets. The setup repair there keeps every buffer, so that the hold buffers from the clock tree stage stay in place. Sign-off wants a buffer behind every input port, so any input port that still drives logic directly gets a `BUFx2` before legalization. The stage writes `5_1_global.odb` before detailed routing starts, so that you can judge a change at global route. The detailed router runs at most 64 iterations and writes its markers to `reports/route_drc.rpt`.
+
+### Final stage
+
+The final stage fills the rows with filler and decap cells and writes `6_final.odb`, `6_final.def` and `6_final.v` before extraction, because `extract_parasitics` drops the router's patches. It streams `6_final.gds` with the kit's KLayout flow. The register files have no layout in the kit, so `GDS_ALLOW_EMPTY` is set to `fake.*` to let them stay empty in the GDS. The wires are then extracted with the kit's OpenRCX rules and timed at all three corners.
+
+You can then run the layout and timing checks of sign-off on the final database:
+
+```
+signoff run signoff/dematch_partition.toml --only layout,timing -j 8 --out build/route11/signoff
+```
+
+### Targets and results
+
+| Target | Value |
+|---|---|
+| skew at the flops and register files | at most 80 ps |
+| setup at SS and hold at FF | met, with 5% derates and 30 ps (setup) and 8 ps (hold) uncertainty |
+| routing layers | M1 to M6 |
+| global-route overflow | none |
+| detailed-route markers | none |
+| clock-pin slew at TT | at most 60 ps |
+
+The partition as it stands meets every target. The figures below are from sign-off's layout and timing checks on `6_final.odb`, in every mode, with the register files timed by their typical view.
+
+| Result | Value |
+|---|---|
+| setup WNS at SS | +12.0 ps, TNS 0 |
+| worst hold | +1.1 ps at FF (+12.9 ps at SS) |
+| clock latency at SS | 201 ps |
+| skew at the flops and register files | 29 ps |
+| worst clock-pin slew at TT | 14 ps |
+| tree | 1,003 buffers, 31 dummy loads, 3 register-file buffers |
+| hold buffers | 1,540 |
+| global-route overflow | 0 |
+| detailed-route markers | 0 |
+| wire | 271,587 um, 590,361 vias, none on M1 or above M6 |
+| placed cells | 54,157, 8,108 um2, 51.7% of the core |
+
+The static IR drop (1.15% of VDD at the composition table) is above sign-off's 0.4% limit, which is a matter of the power grid rather than of these stages. The stages take about 2, 23 and 2 minutes at 8 threads, and the detailed router takes 15 of the 23.
 
 ## Checks
 

@@ -88,7 +88,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 
      - ``sign_sram_access.rst``
    * - T4
-     - (this commit)
+     - c6ff53a
      - firn_ddm
      - placement, sign SRAMs unturned in a 45 um spine
      - +211.0
@@ -99,7 +99,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 10,779 cells, 1,782 um2
      - ``placement.rst``, ``sign_sram_access.rst``
    * - R1
-     - 723e930
+     - f94929a (earlier script)
      - dematch_partition
      - final, GDS
      - +7.5
@@ -110,7 +110,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 53,972 cells, 8,021 um2
      - ``partition_route.rst``
    * - R2
-     - 723e930
+     - f94929a
      - dematch_partition
      - final, GDS
      - +12.0

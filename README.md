@@ -4,7 +4,7 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Placed top level: four partitions around the spine](runs/firn_ddm_place_small.png)
 
-The slice is placed at full size at both levels. It is not routed and not signed off.
+The slice is placed at full size at both levels, and the partition is routed. Neither level is signed off.
 
 ## Targets
 
@@ -15,15 +15,19 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 | Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, 653e022 |
 | Latency | fixed, at most 600 cycles | 550, every record in every bench run | bench, 653e022 |
 | Partition setup slack, placed, SS | no worse than -50 ps at placement | +41.3 ps | P3, 194a979 |
-| Top setup slack, placed, SS | no worse than -50 ps at placement | +211.0 ps | T4 |
+| Top setup slack, placed, SS | no worse than -50 ps at placement | +211.0 ps | T4, c6ff53a |
 | Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 49.4% placed | P3, 194a979 |
-| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4 |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,779 top, about 216,300 in all | P3, 194a979; T4 |
-| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, 194a979; T4 |
+| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4, c6ff53a |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,779 top, about 216,300 in all | P3, 194a979; T4, c6ff53a |
+| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, 194a979; T4, c6ff53a |
 | Scan chains | at most 400 flops | 24 a partition, longest 374 | P3, 194a979 |
 | Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | sign-off `mutants`, 4b7f7f6 |
 | Coverage | 90% of lines and branches | 100% lines, 98.95% branches | sign-off `coverage` on the bench, 9e22de4 |
-| Setup and hold in every mode, skew, group separation, IR drop, DRC, LVS | sign-off | not run: no clock tree or routing yet | |
+| Partition setup and hold, routed, every mode, SS and FF | 0 ps or better | setup +12.0 ps, hold +1.1 ps (sign-off `slack`) | R2, f94929a |
+| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 29 ps, 14 ps | R2, f94929a |
+| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R2, f94929a |
+| Partition static IR drop | 0.4% | 1.15% VDD, 0.97% VSS (miss) | R2, f94929a |
+| Top clock tree, routing and sign-off, group separation, flat timing, DRC, LVS | sign-off and own scripts | not run yet | |
 
 What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
 

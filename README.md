@@ -37,7 +37,7 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench and the mutant check of both levels through the sign-off command, the shift ring check, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It took 15.5 minutes from a clean checkout on this 15-core machine (two lanes of 4 threads).
+It runs the bench and the mutant check of both levels through the sign-off command, the shift ring check, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It took 12.7 minutes from a clean checkout on this 15-core machine (two lanes of 4 threads).
 
 `make` builds both levels through placement from the committed files. `flow/README.md` describes the stages, the floorplans and the scan insertion, and `make pictures` writes the layout pictures in `runs/`. Make `build/` a link to a folder outside the checkout if you want the results kept elsewhere.
 

@@ -52,14 +52,16 @@ module dematch_result #(
   // Carry marks: a written word whose bits from mark_start up were flipped
   // -------------------------------------------------------------------------
 
-  logic       marked [16][3];
-  logic [5:0] mark_start [16][3];
+  logic [47:0]  marked;
+  logic [287:0] mark_start;
 
   for (genvar r = 0; r < 16; r++) begin : g_region
     for (genvar w = 0; w < 3; w++) begin : g_word
       logic       clear;
       logic       set;
       logic [5:0] start;
+      logic       marked_q;
+      logic [5:0] start_q;
 
       always_comb begin
         clear = 1'b0;
@@ -80,12 +82,15 @@ module dematch_result #(
 
       always_ff @(posedge clk) begin
         if (set) begin
-          marked[r][w] <= 1'b1;
-          mark_start[r][w] <= start;
+          marked_q <= 1'b1;
+          start_q <= start;
         end else if (clear) begin
-          marked[r][w] <= 1'b0;
+          marked_q <= 1'b0;
         end
       end
+
+      assign marked[3*r+w] = marked_q;
+      assign mark_start[6*(3*r+w)+:6] = start_q;
     end
   end
 
@@ -155,8 +160,8 @@ module dematch_result #(
     select_misfit = 1'b0;
     for (int r = 0; r < 16; r++) begin
       if (read_select[r]) begin
-        select_marked = select_marked | marked[r][mark_word];
-        select_mark_start = select_mark_start | mark_start[r][mark_word];
+        select_marked = select_marked | marked[3*r+mark_word];
+        select_mark_start = select_mark_start | mark_start[6*(3*r+mark_word)+:6];
         select_k = select_k | region_k[r];
         select_misfit = select_misfit | region_misfit[r];
       end

@@ -142,7 +142,7 @@ module dealer (
         end
 
         // Check one item per cycle on the path
-        assert property (@(posedge clk) !(blk_valid_q[g] && cfg_valid_q));
+        assert property (@(posedge clk) disable iff (rst) !(blk_valid_q[g] && cfg_valid_q));
     end
 
     // Broadcast the table write to every partition

@@ -3,15 +3,7 @@
 source flow/setup.tcl
 
 # Read the slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [cell_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+read_corners {SS FF}
 
 read_db $out/3_place.odb
 set_parasitics
@@ -24,7 +16,7 @@ set block [ord::get_db_block]
 # on a macro tree of their own, clocked well apart from the flops.
 set sram_clock_pins {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] ni $macros} {
     continue
   }
   foreach name $sram_clock_pin_names {
@@ -37,16 +29,15 @@ foreach inst [$block getInsts] {
 }
 puts "CTS: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
-# Drop the shift clock, which shares the port with clk, while the tree is
-# built. The tree builder stops on a second clock on one pin (CTS-0114), and
-# the constraints are read again below.
-delete_clock [get_clocks shift_clk]
+# Drop the shift clocks while the tree is built. They reach the same
+# registers as clk, and the tree builder stops on a second clock on one pin
+# (CTS-0114). The constraints are read again below.
+foreach clock $cts_held_clocks {
+  delete_clock [get_clocks $clock]
+}
 
 # Build the tree
-puts "CTS: building the tree"
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
-  -apply_ndr none
+source flow/$level/clock.tcl
 
 # Give each SRAM its own buffer, fed from the net ahead of the leaf buffer
 # of its nearest flop. Joined straight to a leaf net, an SRAM was clocked

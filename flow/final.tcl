@@ -2,16 +2,8 @@
 
 source flow/setup.tcl
 
-# Read every corner
-define_corners SS TT FF
-foreach corner {SS TT FF} {
-  foreach lib [cell_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+# Read the slow, typical and fast corners
+read_corners {SS TT FF}
 
 read_db $out/5_route.odb
 set_parasitics
@@ -35,7 +27,14 @@ set template [open $platform_dir/KLayout/asap7.lyt]
 set tech [read $template]
 close $template
 set lef_lines ""
-foreach lef [list $tech_lef {*}$cell_lefs {*}[lmap macro $macros {string cat $lef_dir/$macro.lef}]] {
+set layout_lefs [list $tech_lef {*}$cell_lefs]
+foreach macro [concat $macros $hardened_macros] {
+  lappend layout_lefs $lef_dir/$macro.lef
+}
+foreach block $hardened {
+  lappend layout_lefs build/$block/$block.lef
+}
+foreach lef $layout_lefs {
   append lef_lines "<lef-files>[file normalize $lef]</lef-files>"
 }
 regsub {<lef-files>[^<]*</lef-files>} $tech $lef_lines tech
@@ -43,6 +42,9 @@ set layer_file [open $layer_tech w]
 puts $layer_file $tech
 close $layer_file
 set cell_gds [lmap flavour $vt_flavours {string cat $platform_dir/gds/asap7sc7p5t_28_${flavour}_220121a.gds}]
+foreach block $hardened {
+  lappend cell_gds [file normalize build/$block/6_final.gds]
+}
 set ::env(GDS_ALLOW_EMPTY) {fake.*}
 puts "Final: streaming $out/6_final.gds"
 exec klayout -zz -rd design_name=$design -rd in_def=$out/6_final.def -rd in_files=[join $cell_gds " "] \
@@ -65,4 +67,7 @@ foreach corner {SS TT FF} {
   report_checks -path_delay min -scenes $corner -format end -group_path_count 5 -digits 1 >> $clock_report
 }
 report_check_types -max_slew -violators >> $clock_report
+foreach corner {SS TT FF} {
+  report_clock_latency -clocks clk -scenes $corner -digits 1 > $out/reports/final_latency_$corner.txt
+}
 exec cat $clock_report >@ stdout

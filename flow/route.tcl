@@ -3,15 +3,7 @@
 source flow/setup.tcl
 
 # Read the slow and fast corners
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [cell_libs $corner] {
-    read_liberty -corner $corner $lib
-  }
-  foreach macro $macros {
-    read_liberty -corner $corner $lib_dir/$macro.lib
-  }
-}
+read_corners {SS FF}
 
 read_db $out/4_cts.odb
 set_parasitics
@@ -33,11 +25,10 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/rout
 estimate_parasitics -global_routing
 puts "Route: repairing with global-route parasitics"
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
-# Buffer every input port that still drives logic directly
+# Buffer every input port that still drives logic directly. Do it ahead of
+# the repair, because hold repair could not pad a scan input's path while
+# the port drove the first flop of its chain itself.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 foreach bterm [$block getBTerms] {
@@ -63,6 +54,11 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "Route: buffered port [$bterm getName]"
 }
+
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -skip_buffer_removal
+repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 
 # Legalize and route the changed nets
 detailed_placement

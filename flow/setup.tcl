@@ -1,7 +1,7 @@
 # Design setup
 
 set level $::env(LEVEL)
-set out build/$level
+set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/$level"}]
 source flow/platform.tcl
 source flow/$level/config.tcl
 file mkdir $out/reports
@@ -30,6 +30,23 @@ proc read_corner {corner} {
   }
   foreach block $hardened {
     read_liberty build/$block/${block}_$corner.lib
+  }
+}
+
+# Read the Liberty of several corners into one session, one scene a corner
+proc read_corners {corners} {
+  global lib_dir macros hardened
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [cell_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
+    foreach macro $macros {
+      read_liberty -corner $corner $lib_dir/$macro.lib
+    }
+    foreach block $hardened {
+      read_liberty -corner $corner build/$block/${block}_$corner.lib
+    }
   }
 }
 

@@ -34,6 +34,7 @@ set setup_margin_ps 0
 
 # Clock tree
 set sram_clock_pin_names {rclk wclk}
+set cts_held_clocks {shift_clk}
 set cts_root_buffer BUFx12f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set sram_clock_buffer BUFx12f_ASAP7_75t_L

@@ -80,7 +80,17 @@ Every port is on the south edge, which faces the spine at the top. From west to 
 | composition table | `fakeregfile_32x46` | west edge, above the block queue | MY | east |
 | output bit queue | `fakeregfile_64x64` | south-east corner | R0 | west |
 
-Each SRAM has a 1.5 um halo, in which the rows are cut and a hard placement blockage keeps cells out. Signals route on M2 to M6. The grid has M1 and M2 rails, M5 straps (2.16 um pitch) and M6 straps (4.32 um pitch), and its M5 and M6 straps are the block's supply pins. The M5 straps cross the SRAMs' M4 supply pins, which are joined to them by vias. The M5 straps end at the core edge, so that none lies in line with a port at the die edge.
+Each SRAM has a 1.5 um halo, in which the rows are cut and a hard placement blockage keeps cells out. Signals route on M2 to M6. The grid has M1 and M2 rails, M5 straps (2.16 um pitch) and M6 straps (1.44 um pitch), and its M5 and M6 straps are the block's supply pins. The M5 straps end at the core edge, so that none lies in line with a port at the die edge.
+
+Over each register file, dense M5 straps (0.384 um pitch) cross its M4 supply pins and rise to M6. They stop 2 um short of the pin edge, because a via stack closer than that takes the pins' access away. Sign-off counts each register file at 7.5 mW, drawn at one point of its pins. With the core straps alone (M6 at 4.32 um), the static drop at the composition table was 1.15% of VDD, against the partition's 0.4%. The same placed and routed database with the grid rebuilt gave these drops in sign-off's solver (estimates, since the register files have only a typical view):
+
+| Grid | VDD | VSS |
+|---|---|---|
+| core straps only, M6 at 4.32 um | 1.15% | 0.97% |
+| M5 at 0.54 um over the whole register files, M6 at 4.32 um | 0.51% | 0.50% |
+| M5 at 0.54 um over the whole register files, M6 at 2.16 um | 0.39% | 0.40% |
+| M5 at 0.384 um kept 2 um off the pin edge, M6 at 2.16 um | 0.35% | 0.37% |
+| M5 at 0.384 um kept 2 um off the pin edge, M6 at 1.44 um (the grid now) | 0.33% | 0.34% |
 
 ## Top floorplan
 

@@ -1,0 +1,325 @@
+Project checks
+==============
+
+The sign-off command times each level on its own and checks the power grid
+at workload power. Five scripts of the project cover what it does not
+measure: timing across the hierarchy with both levels flat, clock skew per
+level and over the slice, the separation of the shift groups, utilization
+with the SLVT share, and the IR drop in shift mode. They read the final
+layouts of both levels (``build/LEVEL/6_final.*``), print their progress and
+figures, and end with ``PASS`` or ``FAIL``. A check exits with 1 when a
+figure misses its limit and with 2 when an input is missing or cannot be
+read, so a check that cannot run never passes. Scratch files and reports go
+to ``build/checks/``.
+
+Running the checks
+------------------
+
+You run the checks through make from the repository root.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Check
+     - Run time
+   * - ``make checks-timing``
+     - setup and hold in every mode at SS and FF, with the slice flat
+     - 5 minutes for the partition alone, about 20 for the slice
+   * - ``make checks-skew``
+     - skew and insertion delay of ``clk`` in func mode
+     - seconds, after the func sessions
+   * - ``make checks-separation``
+     - separation of adjacent shift groups in shift mode
+     - seconds, after the shift sessions
+   * - ``make checks-utilization``
+     - utilization and threshold flavours of both levels
+     - 5 seconds
+   * - ``make checks-ir``
+     - shift-mode power and static IR drop of both levels
+     - 3 minutes for the partition, 2 for the top
+   * - ``make checks``
+     - all of the above
+     -
+   * - ``make checks-demo``
+     - each check on a bad input, which it must fail
+     -
+
+The timing, skew and separation checks share one set of OpenSTA sessions,
+one for each corner and mode, kept in ``build/checks/flat/LEVEL/CORNER_MODE``.
+A session is rerun only when the content of a netlist, a SPEF, a constraint
+file or the session script changes. No session or OpenROAD run uses more than
+two threads, and make runs them one at a time unless you give ``-j``. Use
+``make -k checks`` to see every check when one of them fails.
+
+Flat timing
+-----------
+
+Each session reads the cells of one corner and the SRAM views, then the
+top's and the partition's final netlists, and links ``firn_ddm`` flat. The
+top's SPEF is read once and the partition's SPEF once for each instance
+(``read_spef -path u_partition0`` and so on). The mode's sign-off SDC
+(``constraints/firn_ddm.MODE.sdc``) is read with ``::clock_tree_built`` set,
+which propagates every clock through both trees. The session writes the SDC
+it applied to ``effective.sdc``, and the check reads the global derates back
+from it. They must be 0.95 early and 1.05 late.
+
+The session also counts the drivers that the SPEFs leave without
+parasitics. A driver that is only partly annotated shows that the two levels'
+SPEFs were not joined at a partition pin, and it fails the check. Drivers
+without any parasitics are only counted, because they drive no net. In the
+partition these are the clock tree's dummy loads and a few buffers whose
+output is unconnected.
+
+A session holds one mode only. OpenSTA can hold several modes in one
+session, but the port budgets take their reference register from the
+propagated tree while the SDC is read, and with several modes loaded the
+budgets lose their reference latency or leak into the other modes. Each
+mode therefore gets a session of its own, and each session loads one corner.
+
+The check passes when the setup and hold WNS are at least 0 ps in every mode
+at both corners. It also lists the worst setup and hold paths that pass a
+partition pin. The route column names the parts that a path runs through
+(``top > u_partition2``, for example).
+
+Clock skew
+----------
+
+The latency of a clock pin is taken midway between the early and the late
+arrival of the rising edge, with the derates applied. Every register clock
+pin and every SRAM clock pin (``rclk``, ``wclk`` and ``clk``) on ``clk`` is
+counted. The skew of a set of pins is its latest latency minus its earliest,
+and the insertion delay range is the earliest and latest latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Limit (ps)
+   * - each partition instance
+     - 80
+   * - the top's own registers and SRAMs
+     - 100
+   * - the whole slice
+     - 100
+
+The ring registers of the shift clocks run on ``test_clk`` and are left out.
+A register or SRAM that has no ``clk`` arrival at all fails the check.
+
+Group separation
+----------------
+
+In shift mode group 0 is the top's registers and SRAMs, and group g + 1 is
+``u_partition{g}``. Each flop of group g must carry ``shift_clk{g}`` and no
+other clock. Its latency is the arrival counted from the phase's nominal
+rising edge at 2000g ps. It therefore includes the path from ``test_clk``
+through the ring and the group's tree. The separation of group g from the group
+after it is
+
+   separation = 2000 ps + earliest latency in the next group - latest latency in group g
+
+where the earliest latency is the early arrival and the latest is the late
+arrival. The group after 4 is group 0 of the next rotation, at the same
+offset. Every pair (0-1, 1-2, 2-3, 3-4 and 4-0) must be at least 1600 ps
+apart at SS and at FF.
+
+Utilization and threshold flavours
+----------------------------------
+
+The check reads ``build/LEVEL/6_final.odb`` of both levels. Utilization is
+the area of the standard cells, taps included, plus the macros, over the core
+area. Fill and decap cells are left out, and the figure therefore compares
+with the floorplan's 54%. At the top the macros include the partitions, and the check
+also gives the cells' share of the core outside the macros, but holds the top
+to no limit.
+
+The SLVT share is the count of ``_SL`` cells over every standard cell except
+fill, decap and taps. It must be at most 28% at each level. The share of
+each flavour (LVT, RVT, SLVT) is printed.
+
+Shift-mode IR drop
+------------------
+
+The activity comes from the scan shift simulation, which writes
+``build/scan/LEVEL/shift.vcd``. The check finds the design in the VCD as the
+shallowest scope that holds ``scan_en``, ``scan_in`` and ``test_mode``, or
+takes ``--scope``. OpenROAD reads the SS cells, the final database, the SPEF
+and the level's shift SDC, and ``read_vcd`` annotates the ports and any
+instance pins that the VCD names. The simulation dumps the netlist's nets,
+which ``read_vcd`` does not match, so the check measures the toggle density
+and duty of every one-bit net in the VCD itself and sets them on the net's
+driver. At least half of the register outputs must then carry activity from
+the VCD. Otherwise the VCD was written for another netlist, and the check
+stops.
+
+OpenROAD then computes each instance's power. Each SRAM is counted at the
+figure in the level's locked limits (``[power] macro_mw``, 2 mW), because the
+register files have no power model of their own. The IR drop of the
+partition is worst at a register file, and the verdict depends on this
+estimate. You can give another figure with ``--macro-mw`` to see how much of
+the drop it accounts for.
+
+Every instance's power, SRAMs and partitions included, is multiplied by 1.25
+before the grid is solved. The drop reported is therefore the drop at 1.25
+times the shift power, which equals 1.25 times the drop at shift power
+because the solve is linear. The check does not compare shift with
+functional power. The functional side of the requirement is left to the
+sign-off IR check, which runs at workload power.
+
+The grid is fed as in the sign-off IR check. For the partition the sources
+are the block's supply pins on their highest layer (M6). For the top they
+are the bump feed points in ``signoff/firn_ddm.toml``, each taken as the
+part of its M9 strap under a 16 um pad centered on the point. The sheet and
+via resistances are the sign-off check's, because the kit's technology LEF
+has none. The check stops when a feed point has no strap of its net under
+it, which happens when the feed points were written for another outline. Run
+``signoff/bump_sources.py`` on the final top before the check. Each rail is
+solved at 0.63 V, and the drop is that of the worst node, in percent of
+0.63 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit per rail
+   * - partition drop
+     - 0.4% (its locked limits)
+   * - top drop, partitions drawing their own shift power
+     - 2.0% (its locked limits)
+   * - slice, top drop plus partition drop
+     - 3%
+
+You must run the partition first. The top takes the partition's total shift
+power for each of the four instances and adds the partition's drop to its
+own, rail by rail.
+
+Development runs
+----------------
+
+Until the top is routed you can run the flat sessions in two other ways.
+``FLAT_LEVEL=dematch_partition`` times the partition alone with its own
+sign-off SDCs, which also gives its skew::
+
+   make checks-timing checks-skew FLAT_LEVEL=dematch_partition
+
+``FLAT_TOP_NETLIST=build/firn_ddm/3_place.v FLAT_TOP_SPEF=`` reads the placed
+top without parasitics and leaves the clocks ideal. The sessions then run and
+print their figures, but the timing, skew and separation checks always end
+with ``FAIL``, because ideal clocks prove nothing about either tree.
+
+The IR check takes ``--database``, ``--spef``, ``--vcd``, ``--scope`` and
+``--config``, so you can try it on the placed top, whose grid is complete,
+with feed points that ``signoff/bump_sources.py`` writes into a scratch copy
+of ``signoff/firn_ddm.toml``::
+
+   cp signoff/firn_ddm.toml build/checks/firn_ddm.toml
+   openroad -python -exit signoff/bump_sources.py build/firn_ddm/3_place.odb build/checks/firn_ddm.toml
+   scripts/checks/shift_ir.py firn_ddm --database build/firn_ddm/3_place.odb --spef '' \
+     --config build/checks/firn_ddm.toml
+
+Failing demonstrations
+----------------------
+
+Each ``-demo`` target runs a check on a bad input through
+``scripts/checks/expect_fail.sh``. The target passes only when the check
+exits with 1 and prints the expected ``FAIL`` line. A crash or a missing
+input (status 2) does not count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Expected line
+   * - ``checks-timing-demo``
+     - ``--min-slack 500``
+     - func at SS fails
+   * - ``checks-skew-demo``
+     - ``--partition-limit 20``
+     - the first partition fails
+   * - ``checks-separation-demo``
+     - ``--min-separation 2500``
+     - pair 1-2 fails
+   * - ``checks-utilization-demo``
+     - utilization limit 45% on the partition
+     - the utilization fails
+   * - ``checks-ir-demo``
+     - ``--limit 0.01`` on the partition
+     - VDD fails
+
+Results on the partition
+------------------------
+
+The top is not routed yet, so only the partition has been checked, on its
+current final database. The timing and skew figures come from
+``FLAT_LEVEL=dematch_partition``. The register files have a typical view
+only, so every figure through them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+     - Result
+   * - setup WNS, func, capture and bist
+     - +9.1 ps
+     - +83.0 ps
+     - pass
+   * - hold WNS, every mode
+     - +0.3 ps
+     - -4.3 ps (TNS -6.1 ps)
+     - fail
+   * - skew of ``clk``, flops and register files
+     - 38.3 ps
+     - 22.6 ps
+     - pass
+   * - insertion delay of ``clk``
+     - 197.6 to 235.9 ps
+     - 118.0 to 140.5 ps
+     -
+   * - utilization
+     - 51.8%
+     -
+     - pass
+   * - SLVT share
+     - 0.03% (16 cells)
+     -
+     - pass
+   * - shift IR drop at 1.25 times shift power, VDD
+     - 0.140%
+     -
+     - pass
+   * - shift IR drop at 1.25 times shift power, VSS
+     - 0.142%
+     -
+     - pass
+
+The hold misses at FF are the paths from ``scan_in`` to the first flop of a
+chain (``fetch_data[11]_reg/SI``, for example), which the partition times
+against its port budget. In the flat slice these paths start at real top
+registers. The shift power of the partition is 5.5 mW in the cells plus 6 mW
+in the three register files. The worst node of both rails lies on the
+composition table (``u_table.u_macro``), where the register file's 2.5 mW
+(after scaling) enters the grid.
+
+The skew in the table is the spread over every clock pin at once. It is
+larger than a skew taken only between launching and capturing registers.
+
+Limitations
+-----------
+
+- The flat sessions take the port budgets' reference register near the mean
+  latency of every register of the slice, the partitions' included. The
+  sign-off of the top sees the partitions as timing views, so its reference
+  register and thus its port budgets can differ by a few picoseconds.
+- The slice drop adds the top's worst node and the partition's worst node,
+  which need not lie at one place, so it overstates the drop.
+- The four partitions are taken to draw the same shift power, from the
+  partition's own shift simulation.
+- Each SRAM is counted at 2 mW in shift mode, although it is clocked at the
+  shift rate only. The figure is the locked estimate and errs high.
+- Pins that no VCD net drives get an activity that OpenSTA propagates. In
+  the partition 8,883 of 9,127 register outputs carry the VCD's activity.
+- The activity is the average over the time that the VCD covers, which is
+  200 ns of the partition's scan simulation.

@@ -1,0 +1,27 @@
+# Scan shift simulation and four-state reset check
+
+SCAN_TOP_NETLIST ?=
+
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo
+
+# Load, capture and unload every chain of both levels
+scan-shift:
+	@status=0; \
+	  tests/scan_shift/run.sh dematch_partition || status=1; \
+	  tests/scan_shift/run.sh firn_ddm $(SCAN_TOP_NETLIST) || status=1; \
+	  exit $$status
+
+# Run the scan check on a chain description with two flops swapped and one polarity flipped
+scan-shift-demo:
+	tests/scan_shift/demo.sh
+
+# Check the control outputs of both levels for X and Z after reset
+reset-check:
+	@status=0; \
+	  tests/reset_check/run.sh dematch_partition || status=1; \
+	  tests/reset_check/run.sh firn_ddm || status=1; \
+	  exit $$status
+
+# Run the reset check with the output stage's busy flag left without reset
+reset-check-demo:
+	tests/reset_check/demo.sh

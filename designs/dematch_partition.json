@@ -63,7 +63,9 @@
       "tests/cases/edge.hex",
       "tests/cases/carry.hex",
       "tests/cases/boost.hex",
-      "tests/cases/port.hex"
+      "tests/cases/port.hex",
+      "tests/cases/capture.hex",
+      "tests/cases/clear.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -71,8 +73,8 @@
       "+test=workload",
       "+test=profiles",
       "+test=gaps +also=carry",
-      "+test=misfit",
-      "+test=reset_core",
+      "+test=misfit +also=clear",
+      "+test=reset_core +also=capture",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_partition2.u_outq.u_macro",
       "+test=outq_worst +also=boost",

@@ -73,7 +73,9 @@
       "tests/cases/edge.hex",
       "tests/cases/carry.hex",
       "tests/cases/boost.hex",
-      "tests/cases/port.hex"
+      "tests/cases/port.hex",
+      "tests/cases/capture.hex",
+      "tests/cases/clear.hex"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
@@ -82,8 +84,8 @@
       "+test=profiles",
       "+test=gaps +also=carry",
       "+test=bad_packets",
-      "+test=misfit",
-      "+test=reset_core",
+      "+test=misfit +also=clear",
+      "+test=reset_core +also=capture",
       "+test=reset_test",
       "+test=bist",
       "+test=bist_fault +sram_fault=u_partition2.u_outq.u_macro",

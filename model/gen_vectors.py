@@ -372,20 +372,28 @@ def marked_words(labels, profile):
     return probe.marked
 
 
+def crossing_value(rng, k):
+    """Clear the bits around each word boundary behind a one, so that a run
+    of ones often crosses the boundary before a carry ends it."""
+    value = random_value(rng, k)
+    for boundary in (64, 128, 192):
+        first = boundary - rng.randint(2, 30)
+        for bit in range(first, min(boundary + rng.randint(4, 30), k)):
+            value &= ~(1 << (k - 1 - bit))
+        value |= 1 << (k - 1 - first)
+    return value
+
+
+def marked_block(rng, index, profile):
+    while True:
+        block = matched(index, profile, crossing_value(rng, profile.k))
+        if marked_words(block.labels, profile) == {0, 1, 2}:
+            return block
+
+
 def carry_set(rng):
     profiles = WORKLOAD_PROFILES[:3]
     blocks = []
-
-    # Clear the bits around each word boundary behind a one, so that a run
-    # of ones often crosses the boundary before a carry ends it
-    def crossing_value(k):
-        value = random_value(rng, k)
-        for boundary in (64, 128, 192):
-            first = boundary - rng.randint(2, 30)
-            for bit in range(first, min(boundary + rng.randint(4, 30), k)):
-                value &= ~(1 << (k - 1 - bit))
-            value |= 1 << (k - 1 - first)
-        return value
 
     # Marks on words 0 to 2 in 64 blocks in a row, one for each region of
     # each partition, then 64 blocks without a mark
@@ -393,13 +401,33 @@ def carry_set(rng):
         for number in range(64):
             index = len(blocks) % len(profiles)
             profile = profiles[index]
+            if marked:
+                blocks.append(marked_block(rng, index, profile))
+                continue
             while True:
-                value = crossing_value(profile.k) if marked else random_value(rng, profile.k)
-                block = matched(index, profile, value)
-                words = marked_words(block.labels, profile)
-                if words == ({0, 1, 2} if marked else set()):
+                block = matched(index, profile, random_value(rng, profile.k))
+                if not marked_words(block.labels, profile):
                     break
             blocks.append(block)
+    return blocks
+
+
+def quiet_block(rng, index, profile):
+    """Labels whose written bit count stays below 64, so the tail writes every word."""
+    while True:
+        labels = composition_labels(profile.counts)
+        rng.shuffle(labels)
+        if bit_counts(labels, profile)[-1] < 64:
+            return VectorBlock(index, profile.word, labels)
+
+
+def clear_set(rng):
+    # Marks on words 0 to 2 in every region, then a block in every region
+    # whose words are all written by the tail, which must clear the marks
+    marked = WORKLOAD_PROFILES[0]
+    quiet = Profile.make((113, 15, 0, 0), K_LIMIT)
+    blocks = [marked_block(rng, 0, marked) for _ in range(64)]
+    blocks += [quiet_block(rng, 1, quiet) for _ in range(64)]
     return blocks
 
 
@@ -484,12 +512,7 @@ def boost_set(rng):
                 blocks.append(steered_block(0, profile, {64: 94}, rng, lambda counts: counts[-1] < 128))
             else:
                 profile = Profile.make(quiet, K_LIMIT, 1 + group % 2)
-                while True:
-                    labels = composition_labels(quiet)
-                    rng.shuffle(labels)
-                    if bit_counts(labels, profile)[-1] < 64:
-                        break
-                blocks.append(VectorBlock(0, profile.word, labels))
+                blocks.append(quiet_block(rng, 0, profile))
     return blocks
 
 
@@ -518,6 +541,30 @@ def port_set(rng):
     return blocks
 
 
+def capture_set(rng):
+    # Every word of a block carries the same 32 labels, so a block queue read
+    # returns the same word whichever word of the block the queue last took.
+    # The second block is the inverse of the first, so every bit of a label
+    # word is seen at both levels.
+    patterns = []
+    while not patterns:
+        pattern = [rng.randrange(4) for _ in range(32)]
+        if all(pattern.count(label) >= 4 for label in range(4)):
+            patterns = [pattern, [3 - label for label in pattern]]
+    while len(patterns) < 4:
+        patterns.append([rng.randrange(4) for _ in range(32)])
+
+    blocks = []
+    for pattern in patterns:
+        counts = tuple(4 * pattern.count(label) for label in range(4))
+        profile = Profile.make(counts, max_k(counts))
+        blocks.append(VectorBlock(0, profile.word, pattern * 4))
+
+    # A block with u = 0 writes only zero words into the output queue
+    blocks.append(matched(0, WORKLOAD_PROFILES[0], 0))
+    return blocks
+
+
 SETS = [
     ("workload", workload_set, 1),
     ("profiles", profiles_set, 2),
@@ -527,6 +574,8 @@ SETS = [
     ("carry", carry_set, 6),
     ("boost", boost_set, 7),
     ("port", port_set, 8),
+    ("capture", capture_set, 9),
+    ("clear", clear_set, 10),
 ]
 
 

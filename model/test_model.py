@@ -20,7 +20,7 @@ from firn_model import (  # noqa: E402
     schedule_entry_packet, schedule_length_packet, schedule_restart_packet)
 
 CASES = os.path.normpath(os.path.join(MODEL, "..", "tests", "cases"))
-SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge", "carry", "boost", "port")
+SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge", "carry", "boost", "port", "capture", "clear")
 SIZE_LIMIT = 1 << 20
 
 failures = []
@@ -329,6 +329,10 @@ def test_vectors(directory):
             check(misfits >= 10, "misfit has only %d misfit blocks" % misfits)
         if name == "outq_worst":
             check(len(blocks) >= 64, "outq_worst has fewer than 64 blocks")
+        if name == "capture":
+            check(all(len(set(block[1:5])) == 1 for block in blocks[:-1]), "capture has a block with different label words")
+            check(blocks[-1][5:9] == [0] * 4 and (blocks[-1][0] >> 32) & 0xFF > 192, "capture does not end with a u = 0 block of 4 data words")
+            check(indices == {0}, "capture uses an index other than 0")
     print("  %d bytes in all" % total)
     check(total < SIZE_LIMIT, "vector files exceed 1 MB")
     return profiles

@@ -184,3 +184,9 @@ sources.VSS = [
   ["M9", 327.080, 271.470],
   ["M9", 317.040, 271.470],
 ]
+
+# Fixed latency L from doc/interface.rst, measured by the workload run on every record
+[[goal]]
+figure = "bench_latency_cycles"
+min = 550
+max = 550

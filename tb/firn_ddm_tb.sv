@@ -11,6 +11,17 @@ class firn_ddm_bench;
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
   localparam int BIST_LIMIT = 12000;
 
+  // Capture mode ends this many edges after the reset release, before the
+  // sign delay line hands out its first row with data beats
+  localparam int CAPTURE_SPAN = 500;
+  localparam int CAPTURE_BLOCKS = 48;
+
+  // The sign delay line reads the row of a block's last beat (sampled at
+  // edge s) by edge s + 537, and the partition reads the block's result words
+  // from edge s + 543 to s + 546. Test mode is held from s + 540 to s + 556.
+  localparam int QUEUE_FROM = 540;
+  localparam int QUEUE_TO = 556;
+
   // bist_start passes a synchronizer and an edge detector of unstated depth,
   // so outputs and beats are not judged for 8 edges after it and bist_done.
   localparam int BIST_SLACK = 8;
@@ -48,6 +59,7 @@ class firn_ddm_bench;
     bit rst_n;
     bit bist_start;
     bit test_rst_n;
+    bit test_mode;
     string note;
   } beat_t;
 
@@ -77,6 +89,7 @@ class firn_ddm_bench;
   bit rst_level;
   bit bist_level;
   bit test_rst_level;
+  bit test_mode_level;
   bit last_rst;
   bit last_bist;
   string pending_note;
@@ -112,6 +125,13 @@ class firn_ddm_bench;
   int records_seen;
   longint record_edges [$];
 
+  // Latency of each record
+  bit measure_latency;
+  longint last_beat_edges [$];
+  longint latency_low;
+  longint latency_high;
+  int latency_count;
+
   // BIST tracking
   int bist_state;
   longint bist_start_edge;
@@ -143,6 +163,9 @@ class firn_ddm_bench;
     set_bist(0);
     last_bist = 0;
     set_test_rst(1);
+    set_test_mode(0);
+    measure_latency = 0;
+    latency_count = 0;
     accept_from = NEVER;
     bist_state = BIST_IDLE;
     bist_expect_fail = 0;
@@ -195,6 +218,7 @@ class firn_ddm_bench;
     item.rst_n = rst_level;
     item.bist_start = bist_level;
     item.test_rst_n = test_rst_level;
+    item.test_mode = test_mode_level;
     item.note = pending_note;
     pending_note = "";
     beat_queue.push_back(item);
@@ -248,6 +272,10 @@ class firn_ddm_bench;
 
   function void set_test_rst(bit level);
     test_rst_level = level;
+  endfunction
+
+  function void set_test_mode(bit level);
+    test_mode_level = level;
   endfunction
 
   // Message printed when the next beat is driven
@@ -304,7 +332,24 @@ class firn_ddm_bench;
     if (valid_seen === 1'b1 && start_seen === 1'b1) begin
       records_seen++;
       record_edges.push_back(sample);
+      if (measure_latency)
+        measure_record(sample);
     end
+  endfunction
+
+  // Cycles from the last beat at the input registers to the first word on out_*
+  function void measure_record(longint sample);
+    longint latency;
+    if (last_beat_edges.size() == 0) begin
+      fail("record start with no block to match");
+      return;
+    end
+    latency = sample - 1 - last_beat_edges.pop_front();
+    if (latency_count == 0 || latency < latency_low)
+      latency_low = latency;
+    if (latency_count == 0 || latency > latency_high)
+      latency_high = latency;
+    latency_count++;
   endfunction
 
   function void check_bist(longint sample, logic done, logic failed);
@@ -531,6 +576,8 @@ class firn_ddm_bench;
       fail($sformatf("bench: block of vector %0d uses unwritten profile %0d", block_vector, index));
     record = make_record(block_vector, block_signs, table_word[index], last_edge);
     expected.push_back(record);
+    if (measure_latency)
+      last_beat_edges.push_back(last_edge);
     blocks_since_reset++;
     blocks_sent++;
     schedule_pointer = schedule_pointer + 1 == schedule_length ? 0 : schedule_pointer + 1;
@@ -1232,6 +1279,75 @@ class firn_ddm_bench;
       send_vector(n);
   endfunction
 
+  // Send each block of the set at full rate in capture mode. Test mode covers
+  // a core reset and the first CAPTURE_SPAN edges after it, while the sign
+  // delay line still masks its rows, so the records leave in func mode. Each
+  // block repeats one label word and its profile is the only one written since
+  // the reset, so the block queue and table bypasses return what the SRAMs hold.
+  function void run_capture();
+    longint release_edge;
+    longint last_block;
+    for (int id = 0; id < block_total - 1; id++) begin
+      note($sformatf("capture mode, %0d blocks of vector %0d", CAPTURE_BLOCKS, id));
+      set_test_mode(1);
+      idle(2);
+      core_reset(4);
+      release_edge = next_sample;
+      idle(2);
+
+      // Write the profile and send the blocks
+      write_profile(0, vector_word(id));
+      for (int n = 0; n < CAPTURE_BLOCKS; n++)
+        send_vector(id);
+      last_block = last_drive_edge;
+      if (next_sample > release_edge + CAPTURE_SPAN)
+        fail($sformatf("bench: capture traffic runs %0d edges past the window", next_sample - release_edge - CAPTURE_SPAN));
+
+      // Return to func mode and wait for the records
+      while (next_sample < release_edge + CAPTURE_SPAN)
+        idle(1);
+      set_test_mode(0);
+      note("func mode");
+      while (next_sample < last_block + LATENCY + 12)
+        idle(1);
+    end
+    run_capture_queue(block_total - 1);
+  endfunction
+
+  // Read results in capture mode, where the output queue returns the word on
+  // its write data. Every word written since the reset is zero, so the reads
+  // must return zero as well. Test mode covers the result reads of a lone
+  // block but not the read of its last sign row.
+  function void run_capture_queue(int id);
+    longint last_block;
+    if (vector_data(id) != 0 || word_k(vector_word(id)) <= 192) begin
+      fail($sformatf("capture set: vector %0d does not carry four zero data words", id));
+      return;
+    end
+    note($sformatf("output queue read in capture mode, vector %0d", id));
+    core_reset(4);
+    idle(2);
+    write_profile(0, vector_word(id));
+
+    // Fill every write FIFO entry with zero words
+    for (int n = 0; n < 64; n++)
+      send_vector(id);
+
+    // One lone block for each partition
+    for (int n = 0; n < 4; n++) begin
+      send_vector(id);
+      last_block = last_drive_edge;
+      while (next_sample < last_block + QUEUE_FROM)
+        idle(1);
+      set_test_mode(1);
+      while (next_sample < last_block + QUEUE_TO)
+        idle(1);
+      set_test_mode(0);
+      while (next_sample < last_block + LATENCY + 12)
+        idle(1);
+    end
+  endfunction
+
   // Restarts at full rate, the packet alternately between and inside blocks
   function void run_restart();
     make_plan(max_blocks);
@@ -1359,6 +1475,12 @@ module firn_ddm_tb;
           $display("[%0d] %0d records checked, %0d mismatches", edge_count + 1, bench.records_checked, bench.errors);
         else if (item.note != "")
           $display("[%0d] %s", edge_count + 1, item.note);
+
+        // Change test_mode only while clk is low
+        if (item.test_mode != test_mode) begin
+          #(period_ns * 0.5);
+          test_mode = item.test_mode;
+        end
       end else begin
         in_valid = 0;
         in_label = '0;
@@ -1463,6 +1585,12 @@ module firn_ddm_tb;
     $display("FIGURE amplitudes_per_cycle %0.3f", 128.0 * (last - first) / real'(bench.record_edges[last] - bench.record_edges[first]));
     $display("FIGURE busy_from_ns %0.1f", (bench.record_edges[first] - 0.5) * period_ns);
     $display("FIGURE busy_to_ns %0.1f", (bench.record_edges[last] - firn_ddm_bench::LATENCY - 0.5) * period_ns);
+    if (bench.latency_count != bench.blocks_sent)
+      bench.fail($sformatf("latency measured on %0d records of %0d blocks", bench.latency_count, bench.blocks_sent));
+    else if (bench.latency_low != bench.latency_high)
+      bench.fail($sformatf("latency varies from %0d to %0d cycles", bench.latency_low, bench.latency_high));
+    else
+      $display("FIGURE latency_cycles %0d", bench.latency_low);
   endtask
 
   initial begin
@@ -1481,6 +1609,7 @@ module firn_ddm_tb;
       "gaps": bench.set_name = "edge";
       "misfit": bench.set_name = "misfit";
       "outq_worst": bench.set_name = "outq_worst";
+      "capture": bench.set_name = "capture";
       default: bench.set_name = "workload";
     endcase
     void'($value$plusargs("set=%s", bench.set_name));
@@ -1493,8 +1622,10 @@ module firn_ddm_tb;
       load_vectors();
     bench.power_up();
 
+    bench.measure_latency = test_name == "workload";
     case (test_name)
       "workload": bench.run_full_rate(bench.max_blocks);
+      "capture": bench.run_capture();
       "profiles": bench.run_profiles();
       "gaps": bench.run_gaps();
       "bad_packets": bench.run_bad_packets();
@@ -1528,7 +1659,10 @@ module firn_ddm_tb;
       drain();
       bench.set_name = second_set;
       load_vectors();
-      bench.run_second_set();
+      if (second_set == "capture")
+        bench.run_capture();
+      else
+        bench.run_second_set();
     end
     drain();
     if (test_name == "workload")

@@ -154,7 +154,7 @@ The slice holds 32 profiles. Each is a 46-bit composition-table word:
    * - 39:32
      - k, data bits of the block
    * - 45:40
-     - reserved, stored and ignored
+     - reserved, written to the table and never read
 
 A profile is valid when n0 + n1 + n2 + n3 = 128 (summed without overflow) and
 k is at most 240. The reference model gives, as ``max_k``, a k up to which the
@@ -454,8 +454,10 @@ with every phase low. Drive a scan load as follows:
    group 0 first.
 3. Lower ``test_shift`` to end the shift. The ring finishes the pulses of the
    rotation in progress, so every group gets the same number of pulses, and
-   parks. Count 12 ``test_clk`` cycles after lowering ``test_shift`` before the
-   next step.
+   parks. To give every group N pulses, lower ``test_shift`` after the rising
+   edge of ``test_clk`` at which group 0 rises for the N-th time and before the
+   third rising edge after it. Count 12 ``test_clk`` cycles after lowering
+   ``test_shift`` before the next step.
 4. Lower ``scan_en`` with ``clk`` low and the ring parked. Apply capture
    pulses on ``clk``, then return to step 1 for the unload.
 
@@ -463,8 +465,14 @@ with every phase low. Drive a scan load as follows:
 ahead of its tree, so they must change only with ``clk`` low and the ring
 parked. In test mode every SRAM returns on its read data the word that is present on
 its write data in the same cycle, so that logic behind an SRAM is observable
-in capture. A scan load clocks the SRAMs with arbitrary enables, so after scan
-test, as after power-up, the SRAM contents are unknown.
+in capture. SRAM writes still take effect in test mode. The sign delay line is
+held in two of these SRAMs, so records are defined only for blocks whose sign
+rows and result reads both fall in func mode, and ``out_*`` is otherwise
+undefined until the next core reset in func mode. A scan load clocks the SRAMs
+with arbitrary enables, so after scan test, as after power-up, the SRAM
+contents are unknown. The chains exist only in the netlist: in the RTL
+``scan_out`` is tied low, and ``out_*`` and ``bist_*`` are undefined in shift
+mode.
 
 Partition ports
 ---------------

@@ -54,7 +54,7 @@ Synthesis maps for delay at the SS corner with a 1000 ps target. The logic is ma
 
 The floorplan stage swaps every `DFFHQN` flop for `SDFHx1_ASAP7_75t_L` (and a `DFFLQN` for `SDFLx1`), keeping its name and nets and tying `SE` to `scan_en`. Flops whose names match `scan_plain` stay plain: the shift ring (`*shift_ring*`) and the first stage of each synchronizer (`meta_q` in `sync_2ff`). A synchronizer's first stage is therefore never in a chain.
 
-After global placement the flops are cut into vertical strips of equal count, one chain a strip. A chain runs up the west half of its strip and down the east half, so that both its ends lie near the port edge, and a `BUFx2` drives its `scan_out` port. Chains must hold at most 400 flops and lie in one clock group. A partition has 24 chains, of at most 374 flops for the RTL as it stands, and the top's own 2,186 scan flops form 10 chains of at most 219. At the top, the partitions' chains pass through to `scan_in[105:10]`.
+After global placement the flops are cut into vertical strips of equal count, one chain a strip. A chain runs up the west half of its strip and down the east half, so that both its ends lie near the port edge, and a `BUFx2` drives its `scan_out` port. Chains must hold at most 400 flops and lie in one clock group. A partition has 24 chains, of at most 374 flops for the RTL as it stands, and the top's own 2,186 scan flops form 10 chains of at most 219. At the top, the partitions' chains pass through to `scan_in[105:10]` and `scan_out[105:10]` without inversion between the top ports and the partition ports.
 
 `build/LEVEL/scan_chains.txt` describes the chains for hand-off, and the floorplan check compares it with the chains that it traces. A `chain` line gives the ports, the group and the length, and the flops follow in shift order, first flop next to `scan_in`. Because `SDFHx1` has only `QN`, a chain inverts at every flop: a flop marked `inverted` holds the inverse of the bit that entered at `scan_in`, and `output inverted` means the bit leaves `scan_out` inverted.
 
@@ -143,6 +143,22 @@ The clock pins of the three register files (`rclk`, `wclk`) are taken off the cl
 The flow SDC creates `shift_clk` on the same port as `clk`, and the tree builder stops on a second clock on one pin (CTS-0114). The stage therefore deletes `shift_clk` before the tree is built and reads the SDC again afterwards with `::clock_tree_built` set, which restores it and counts the port budgets from the real clock arrivals. The tree is built with `-apply_ndr none` to avoid ODB-0445 in the repair that follows.
 
 Setup is repaired first, then hold with a 10 ps margin at both corners. Because the flow SDC leaves `scan_en` free, the scan shift hops (`QN` to the next flop's `SI`) are timed and repaired at FF like every other hold path.
+
+### Top clock tree
+
+The top builds its clock in `flow/firn_ddm/clock.tcl`, where `clk` enters in the north channel and reaches the five group multiplexers at the middle of the spine's south edge. The tree builder only builds the trees of `core_clk` (group 0, the top's registers and the sign SRAMs) and `test_clk` (the shift ring). Given the whole `clk` network, it balanced the multiplexers' one-sink outputs to the partitions against latencies that the partitions' views do not state, and inserted 1,434 delay buffers. With its default obstruction handling, it put the leaf buffers of the spine's registers in the east channel, 70 um from their sinks, so the top builds the trees with `-no_obstruction_aware`.
+
+The script then places its own buffers:
+
+| Net | Buffers |
+|---|---|
+| `clk`, from the port down the north channel | three `BUFx12f`, evenly spaced |
+| each multiplexer output to a partition's `clk` pin | one `BUFx12f` at the multiplexer, one 3 um from the pin |
+| `core_clk`, at its root | `BUFx4` balance buffers, one at a time, until the top's registers are clocked no more than 10 ps before the partitions' flops on average |
+
+The partitions' own latency is read from `build/dematch_partition/reports/final_latency_SS.txt`, which the partition's final stage writes (181 to 256 ps in run R3).
+
+The top's flow SDC leaves hold from `scan_en` and `test_mode` unchecked. Timed from the `clk` edge against the tree, the check asked for 3,582 hold buffers on the scan enable tree and stopped the stage (RSZ-0060).
 
 ### Routing
 

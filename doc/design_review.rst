@@ -244,7 +244,14 @@ Status of the named checks
      - ``model/test_model.py``
    * - Floorplan check
      - ``scripts/`` in CI
-   * - Scan shift simulation, four-state Icarus run, shift-mode IR run
-     - specified, not yet built
+   * - Scan shift simulation, four-state Icarus run
+     - ``make scan-shift`` and ``make reset-check``, with failing
+       demonstrations; run on the routed partition, the placed top and the RTL
+   * - Flat timing, skew, group separation, utilization, SLVT share,
+       shift-mode IR run
+     - ``make checks`` (``scripts/checks``, ``doc/checks.rst``), with failing
+       demonstrations; run on the routed partition, the top waits for its
+       routed layout
    * - Sign-off ``gatesim``, ``ir``, ``sdc``, ``clocks``
-     - need the routed layout, not yet run
+     - pass on the routed partition (run R3); the top waits for its routed
+       layout

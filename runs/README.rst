@@ -120,6 +120,28 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 54,157 cells, 8,108 um2
      - ``partition_route.rst``
+   * - R3
+     - a836ae0
+     - dematch_partition
+     - final, GDS, whole sign-off
+     - +8.7
+     - 0
+     - -4.6 ps (FF)
+     - 0
+     - 0
+     - 54,480 cells, 8,128 um2
+     - ``partition_signoff.rst``
+   * - R4
+     - 7c6a06b
+     - dematch_partition
+     - final, GDS, whole sign-off
+     - +14.4
+     - 0
+     - -3.6 ps (FF)
+     - 0
+     - 0
+     - 54,485 cells, 8,128 um2
+     - ``partition_signoff.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` are written from the placed databases of runs

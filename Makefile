@@ -14,9 +14,13 @@ BLOCKS_dematch_partition :=
 BLOCKS_firn_ddm := $(ABSTRACT)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan global place abstract check check-demo sign-access ci ci-partition ci-top clean FORCE
+.PHONY: all synth floorplan global place final abstract views check check-demo sign-access ci ci-partition ci-top clean FORCE
 
 all: place
+
+# Project checks of simulation and of the final layouts
+include tests/sim_checks.mk
+include scripts/checks.mk
 
 # Stage rules of one level. A stage reruns only when the content of its inputs changes.
 define level_rules
@@ -61,38 +65,45 @@ global: $(foreach level,$(LEVELS),$(level)-global)
 place: $(foreach level,$(LEVELS),$(level)-place)
 check: $(foreach level,$(LEVELS),$(level)-check)
 
-# Partition abstract for the top, one session a corner
-build/dematch_partition/stamps/abstract: build/dematch_partition/3_place.odb FORCE
-	@scripts/stamp $@ build/dematch_partition/3_place.odb $(SDC_dematch_partition) flow/abstract.tcl $(FLOW_dematch_partition)
-$(ABSTRACT) &: build/dematch_partition/stamps/abstract
+# Clock tree, routing and final layout of one level
+define layout_rules
+build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
+	@scripts/stamp $$@ build/$(1)/3_place.odb $$(BLOCKS_$(1)) flow/cts.tcl flow/$(1)/clock.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+build/$(1)/4_cts.odb: build/$(1)/stamps/cts
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/4_cts.log flow/cts.tcl
+
+build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
+	@scripts/stamp $$@ build/$(1)/4_cts.odb $$(BLOCKS_$(1)) flow/route.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+build/$(1)/5_route.odb: build/$(1)/stamps/route
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_route.log flow/route.tcl
+
+build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
+	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v &: build/$(1)/stamps/final
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
+
+# Abstract and timing views, one session a corner
+build/$(1)/stamps/abstract: build/$(1)/6_final.odb FORCE
+	@scripts/stamp $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef $$(SDC_$(1)) flow/abstract.tcl $$(FLOW_$(1))
+VIEWS_$(1) := build/$(1)/$(1).lef $(foreach corner,SS TT FF,build/$(1)/$(1)_$(corner).lib)
+$$(VIEWS_$(1)) &: build/$(1)/stamps/abstract
 	for corner in SS TT FF; do \
-	  LEVEL=dematch_partition CORNER=$$corner $(OPENROAD) -log build/dematch_partition/logs/abstract_$$corner.log flow/abstract.tcl || exit 1; \
+	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl || exit 1; \
 	done
-abstract: $(ABSTRACT)
 
-# Clock tree, routing and final layout of the partition
-PARTITION := build/dematch_partition
-FLOW_partition := $(FLOW_dematch_partition) $(SDC_dematch_partition)
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.odb
+$(1)-views: $$(VIEWS_$(1))
+endef
+GDS_dematch_partition :=
+GDS_firn_ddm := build/dematch_partition/6_final.gds
+$(foreach level,$(LEVELS),$(eval $(call layout_rules,$(level))))
 
-$(PARTITION)/stamps/cts: $(PARTITION)/3_place.odb FORCE
-	@scripts/stamp $@ $(PARTITION)/3_place.odb flow/cts.tcl flow/report.tcl $(FLOW_partition)
-$(PARTITION)/4_cts.odb: $(PARTITION)/stamps/cts
-	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/4_cts.log flow/cts.tcl
-
-$(PARTITION)/stamps/route: $(PARTITION)/4_cts.odb FORCE
-	@scripts/stamp $@ $(PARTITION)/4_cts.odb flow/route.tcl flow/report.tcl $(FLOW_partition)
-$(PARTITION)/5_route.odb: $(PARTITION)/stamps/route
-	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/5_route.log flow/route.tcl
-
-$(PARTITION)/stamps/final: $(PARTITION)/5_route.odb FORCE
-	@scripts/stamp $@ $(PARTITION)/5_route.odb flow/final.tcl flow/report.tcl $(FLOW_partition)
-$(PARTITION)/6_final.odb $(PARTITION)/6_final.gds &: $(PARTITION)/stamps/final
-	LEVEL=dematch_partition $(OPENROAD) -log $(PARTITION)/logs/6_final.log flow/final.tcl
-
-.PHONY: dematch_partition-cts dematch_partition-route dematch_partition-final
-dematch_partition-cts: $(PARTITION)/4_cts.odb
-dematch_partition-route: $(PARTITION)/5_route.odb
-dematch_partition-final: $(PARTITION)/6_final.odb
+final: $(foreach level,$(LEVELS),$(level)-final)
+abstract: dematch_partition-views
+views: $(foreach level,$(LEVELS),$(level)-views)
 
 # Show the floorplan check failing on a database with a turned SRAM and a moved port
 check-demo: build/dematch_partition/3_1_global.odb
@@ -117,10 +128,10 @@ ci-partition:
 	@scripts/timed "floorplan and scan check, partition" $(MAKE) --no-print-directory dematch_partition-check
 
 ci-top:
-	@scripts/timed "sign-off design, bench and mutants, partition" \
-	  signoff run signoff/dematch_partition.toml -j 4 --only lock,design,bench,mutants --out build/signoff-ci/partition
-	@scripts/timed "sign-off design, bench and mutants, top" \
-	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench,mutants --out build/signoff-ci/top
+	@scripts/timed "sign-off design, bench, mutants and coverage, partition" \
+	  signoff run signoff/dematch_partition.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-ci/partition
+	@scripts/timed "sign-off design, bench, mutants and coverage, top" \
+	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-ci/top
 	@scripts/timed "shift ring check and its failing copies" $(MAKE) --no-print-directory check-ring
 	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
 	@scripts/timed "early sign-off, top" \
@@ -147,3 +158,27 @@ check-ring:
 	  if tests/shift_ring.sh $$broken; then echo "shift ring check passed the broken $$broken"; exit 1; fi; \
 	  echo "shift ring check rejected $$broken, as it must"; \
 	done
+
+# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, constraints by mode and the chains
+.PHONY: handoff
+handoff: views
+	@for level in $(LEVELS); do \
+	  mkdir -p build/handoff/$$level; \
+	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/$$level/$$level.lef \
+	    build/$$level/$${level}_SS.lib build/$$level/$${level}_TT.lib build/$$level/$${level}_FF.lib \
+	    build/$$level/scan_chains.txt build/handoff/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.capture.sdc \
+	    constraints/$$level.bist.sdc constraints/$$level.common.sdc build/handoff/$$level/; \
+	  echo "handoff: build/handoff/$$level"; \
+	done
+
+# Whole sign-off: both levels to GDS, the sign-off command on each and the project's own checks
+.PHONY: signoff
+signoff: handoff
+	@status=0; \
+	  signoff run signoff/dematch_partition.toml -j $(THREADS) --out build/signoff/dematch_partition || status=1; \
+	  signoff run signoff/firn_ddm.toml -j $(THREADS) --out build/signoff/firn_ddm || status=1; \
+	  $(MAKE) --no-print-directory scan-shift || status=1; \
+	  $(MAKE) --no-print-directory reset-check || status=1; \
+	  $(MAKE) --no-print-directory checks || status=1; \
+	  exit $$status

@@ -50,7 +50,12 @@ if {[dict exists $test_pins $::sdc_mode]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Leave the clock ports undriven while the flow writes the timing views,
+# because write_timing_model adds the driver's delay to every arc.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::timing_view] || !$::timing_view} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [get_ports {clk test_clk}]
+}
 set_load 5 [all_outputs]
 
 # Port budgets
@@ -76,6 +81,10 @@ if {$::sdc_mode eq "flow"} {
   # Bound the static pins loosely in the flow. They change only with every
   # clock stopped, so their buffer trees need not meet the clk cycle.
   set_max_delay 5000 -from $static_inputs
+  # Skip hold from the static pins. Their zero input delay counts from the
+  # clk edge, and a hold check against the tree's 370 ps would make the flow
+  # pad every scan enable pin for a change that no running clock can catch.
+  set_false_path -hold -from $static_inputs
 }
 
 # Check scan ports against their group's clock

@@ -388,6 +388,11 @@ arc. Every exception in the files is listed here.
    * - ``set_max_delay 5000`` from ``test_mode`` and ``scan_en``
      - both, flow
      - static pins, changed only with every clock stopped
+   * - ``set_false_path -hold`` from ``test_mode`` and ``scan_en``
+     - top, flow
+     - static pins, changed only with every clock stopped. Timed from the clk
+       edge, their hold check against the top's clock latency asked for
+       3,582 hold buffers on the scan enable tree and ran out of buffers
 
 Using the constraints in the flow
 ---------------------------------

@@ -16,7 +16,9 @@ set edge_gap 2.0
 set spine_height 45.0
 set core_margin 1.08
 set macro_halo 1.5
-set partition_halo 0.5
+# Keep cells 2 um off the partitions, where the spine's M5 straps stop for pin access. Rows in that band
+# were fed only along their M2 rails, and a scratch IR run put 5.7% of drop there.
+set partition_halo 2.0
 set top_routing_layer M7
 set top_supply_layer M9
 set partition_rows {north {u_partition0 u_partition1} south {u_partition2 u_partition3}}
@@ -33,3 +35,29 @@ set scan_pass_through {u_partition0 10 24 u_partition1 34 24 u_partition2 58 24 
 set max_fanout 24
 set place_density 0.55
 set setup_margin_ps 0
+
+# Clock tree
+set sram_clock_pin_names {clk}
+set cts_held_clocks {}
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
+set cts_cluster_size 10
+set cts_cluster_diameter 30
+set hold_margin_ps 10
+set hold_buffer_percent 20
+set clock_buffer BUFx12f_ASAP7_75t_L
+set trunk_buffers 3
+set branch_pin_gap 3.0
+set balance_buffer BUFx4_ASAP7_75t_L
+set balance_tolerance_ps 10
+set balance_buffer_limit 16
+
+# Routing
+set bottom_routing_layer M2
+set bottom_clock_layer M4
+set routing_adjustment 0.3
+set detailed_route_iterations 64
+
+# Final
+set fill_cells {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}

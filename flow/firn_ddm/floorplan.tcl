@@ -64,8 +64,10 @@ foreach inst $signs {
   set sign_x [expr {[ord::dbu_to_microns [$box xMax]] + 2 * $macro_halo}]
 }
 
-# Cut rows and block placement around the macros
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+# Cut rows and block placement around the macros. The rows go as far out as
+# the wider halo, so that no tap is left in a blocked row.
+set row_halo [expr {max($macro_halo, $partition_halo)}]
+cut_rows -halo_width_x $row_halo -halo_width_y $row_halo
 foreach inst $signs {
   add_halo_blockage $inst $macro_halo
 }

@@ -115,3 +115,25 @@ cell fits. The flow's global-route estimate put them at +0.1 ps, and the
 extracted wires at sign-off take 4 ps more. The fix is an ECO stage on the
 routed database that pads every endpoint under the margin with the
 extracted parasitics, which is not written yet.
+
+Own checks on R4
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make scan-shift`` (partition)
+     - pass: 24 chains, 8,953 flops loaded, captured and unloaded, 155 s
+   * - ``make reset-check`` (both levels, RTL)
+     - pass: 1,313 edges at the partition, 1,266 at the top
+   * - flat timing, partition alone, every mode
+     - setup +14.1 ps (SS), hold -0.7 ps (SS) and -3.3 ps (FF): fail, the
+       same two ports as sign-off
+   * - skew and insertion delay, ``clk``
+     - 39.5 ps at SS (196.7 to 236.2 ps), 23.2 ps at FF: pass (80 ps)
+   * - utilization and SLVT share
+     - 17 SLVT cells of 54,485 (0.03%): pass
+   * - shift-mode IR drop at 1.25 times the shift power
+     - 0.140% VDD, 0.142% VSS: pass (0.4%)

@@ -1,0 +1,111 @@
+Top clock tree and routing (T5)
+===============================
+
+Run T5 took ``firn_ddm`` from synthesis through its clock tree and into
+routing at commit 5a81d83, against the partition views of run R3 (the clock
+stage) and R4 (routing and later). It is the first run of the top's clock,
+route and final stages, and four attempts failed before it.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Tool's lines
+     - Cause
+     - Fix
+   * - tree over the whole ``clk`` network
+     - ``CTS-0033 Balancing latency for clock clk``, ``inserted 1434 delay
+       buffers``, setup WNS -26.9 ns
+     - the builder balanced the multiplexers' one-sink outputs to the
+       partitions against latencies that the placed partition's view (its
+       ``clk`` pin at 4,287 fF) does not state
+     - trees of ``core_clk`` and ``test_clk`` only (``-clk_nets``), with the
+       trunk and the partition branches buffered by the script
+   * - default obstruction handling
+     - leaf buffers of spine registers at x = 319.3 um, one leaf at 398 ps
+     - the builder treated the spine as blocked and moved its buffers to the
+       east channel
+     - ``-no_obstruction_aware``
+   * - hold repair with the static pins timed
+     - ``RSZ-0060 Max buffer count reached`` after 3,582 hold buffers
+     - ``scan_en`` and ``test_mode`` had a zero input delay on ``clk`` and a
+       hold check against 370 ps of tree at every scan enable pin
+     - no hold check from the static pins in the top's flow SDC
+   * - shift clocks deleted while the tree was built
+     - ``RSZ-0060`` again after 3,565 hold buffers, 4,026 endpoints under the
+       margin, the worst ``in_label[17]`` to ``label[17]_reg`` at -219 ps in
+       path group ``shift_clk0``
+     - the SDC read again after ``delete_clock`` no longer kept ``clk`` and
+       the shift phases apart, so repair padded paths between them
+     - the top deletes no clock (its phases sit on their own pins), which
+       left 585 endpoints
+
+Balance
+-------
+
+The script reads the partition's own latency at SS (181 to 256 ps in its
+final report) and delays the root of ``core_clk`` until the top's registers
+are clocked with the partitions' flops on average. At FF the same buffers
+came within 1 ps of the partitions in a trial with 6 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - mean latency at SS before balancing, top registers
+     - 287.3 ps
+   * - mean latency at SS, partitions' flops (branch plus 218.2 ps inside)
+     - 448.6 ps
+   * - balance buffers (``BUFx4``)
+     - 7
+   * - mean latency at SS after balancing, top registers
+     - 442.3 ps
+   * - hold buffers inserted at the clock stage
+     - 1,989
+   * - setup WNS after the clock stage (flow, SS)
+     - -22.4 ps, TNS -205.6 ps
+
+The setup misses after the clock stage are the partitions' scan inputs in
+func mode, from a top ``scan_in`` port through hold buffers to a partition
+pin (``scan_in[86]`` to ``u_partition3/scan_in[4]``, nine cells). Their
+func-mode budget of 300 ps at the top and the partition's own hold
+requirement at the pin leave a window that the hold buffers fill.
+
+Global routing
+--------------
+
+Global routing of T5 was still in its maze-routing iterations after 30
+minutes. A scratch global route of the same clock-tree database with five
+congestion iterations ended with 9,821 overflowing edges at 10.6% average
+usage::
+
+   M2    571134   79592   13.94%   3 / 0 / 1784
+   M4    515945   65160   12.63%   3 / 0 / 2505
+   M6    401565   53111   13.23%   7 / 0 / 5053
+   Total 3092666 327678   10.60%  15 / 6 / 9821
+
+Binned by 20 x 10 um, the overflow lies around the sign SRAMs (x 160 to
+220 um, y 110 to 170 um), with the worst bins at x 180 to 200 um. The
+partitions' ``blk_*`` pins take the first 2 to 30% of their spine edge, which
+for ``u_partition1`` and ``u_partition3`` is x 172 to 214 um, exactly the
+span of the two sign SRAMs (x 173.7 to 210.1 um). The dealer's registers for
+those two partitions cannot stand in front of their pins, so some 280 nets
+(two partitions' ``blk_*`` and ``cfg_*``) squeeze round and over the SRAMs
+on M5 to M7, where the SRAMs' own M5 straps also run. The placement picture
+``firn_ddm_place.png`` shows the empty span beside the SRAMs.
+
+The floorplan must move the sign SRAMs off the ``blk_*`` spans of the east
+partitions, for example to the partitions' ``res_*`` spans, or split them
+between the two halves of the spine. That is a change of the plan's spine
+and needs the same review as the R90 change (review row F1).
+
+Open
+----
+- The partition's flow reads the SDC again after ``delete_clock shift_clk``
+  in the same way, so its hold repair also padded paths between ``clk`` and
+  ``shift_clk``, which never run together. Its 1,500 hold buffers were not
+  broken down by clock.

@@ -4,7 +4,7 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Placed top level: four partitions around the spine](runs/firn_ddm_place_small.png)
 
-The slice is placed at full size at both levels, and the partition is routed. Neither level is signed off.
+The slice is built at full size at both levels. The partition is routed to GDS and passes every sign-off check but hold on two scan input ports (-3.6 ps at FF). The top is routed against the partition's views, and its sign-off is listed below. Neither level is signed off.
 
 ## Targets
 
@@ -12,24 +12,23 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, 653e022 |
-| Latency | fixed, at most 600 cycles | 550, every record in every bench run | bench, 653e022 |
-| Partition setup slack, placed, SS | no worse than -50 ps at placement | +41.3 ps | P3, 194a979 |
-| Top setup slack, placed, SS | no worse than -50 ps at placement | +211.0 ps | T4, c6ff53a |
-| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 49.4% placed | P3, 194a979 |
+| Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, ce93cb6 |
+| Latency | fixed, at most 600 cycles | 550 on every record (goal `bench_latency_cycles`) | bench `test=workload`, ce93cb6 |
+| Partition setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +14.4 ps, hold -3.6 ps at FF on `scan_in[1]` (miss) | R4, 7c6a06b |
+| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 23 ps (sign-off), 14 ps | R4, 7c6a06b |
+| Partition static IR drop | 0.4% of the slice's 3% | 0.34% VDD | R4, 7c6a06b |
+| Partition DRC, LVS, equivalence, RTL match, crossings, gate simulation | pass | pass | R4, 7c6a06b |
+| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R4, 7c6a06b |
+| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.8% | R4, 7c6a06b |
 | Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4, c6ff53a |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 51,381 a partition, 10,779 top, about 216,300 in all | P3, 194a979; T4, c6ff53a |
-| SLVT share | at most 28% at each level | 0% partition, 0% top (placed) | P3, 194a979; T4, c6ff53a |
-| Scan chains | at most 400 flops | 24 a partition, longest 374 | P3, 194a979 |
-| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 18 of 20, partition 28 of 30 and 15 of 20 | sign-off `mutants`, 4b7f7f6 |
-| Coverage | 90% of lines and branches | 100% lines, 98.95% branches | sign-off `coverage` on the bench, 9e22de4 |
-| Partition setup and hold, routed, every mode, SS and FF | 0 ps or better | setup +12.0 ps, hold +1.1 ps (sign-off `slack`) | R2, f94929a |
-| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 29 ps, 14 ps | R2, f94929a |
-| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R2, f94929a |
-| Partition static IR drop | 0.4% | 1.15% VDD, 0.97% VSS (miss) | R2, f94929a |
-| Top clock tree, routing and sign-off, group separation, flat timing, DRC, LVS | sign-off and own scripts | not run yet | |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition routed, about 229,000 in all | R4, 7c6a06b |
+| SLVT share | at most 28% at each level | 0.03% partition | R4, 7c6a06b |
+| Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 7c6a06b |
+| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, ce93cb6 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, ce93cb6 |
+| Top clock tree, routing and sign-off, group separation, flat timing | sign-off and own scripts | see `runs/top_route.rst` | |
 
-What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
+What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`, and within the sign-off's `size` bar. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
 
 ## Use
 
@@ -37,9 +36,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the bench and the mutant check of both levels through the sign-off command, the shift ring check, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration. It took 12.7 minutes from a clean checkout on this 15-core machine (two lanes of 4 threads).
+It runs the bench, the mutant check and the coverage check of both levels through the sign-off command, the shift ring check, takes the partition through global placement (the flow stops on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), runs the early sign-off of both levels and the floorplan and scan check with its failing demonstration.
 
-`make` builds both levels through placement from the committed files. `flow/README.md` describes the stages, the floorplans and the scan insertion, and `make pictures` writes the layout pictures in `runs/`. Make `build/` a link to a folder outside the checkout if you want the results kept elsewhere.
+`make` builds both levels through placement from the committed files, and `make final` takes both to GDS. `make views` writes each level's LEF and one Liberty view a corner, in a session of its own, and `make handoff` collects GDS, LEF, Liberty, netlist, SPEF, the constraints by mode and the chain description of both levels in `build/handoff/`. `make signoff` runs the sign-off command on both levels and then the project's own checks: the scan shift simulation (`make scan-shift`), the four-state reset check (`make reset-check`) and the flat timing, skew, group separation, utilization, SLVT and shift-mode IR checks (`make checks`, described in `doc/checks.rst`). Each own check has a `-demo` target that must fail on a spoiled input. `flow/README.md` describes the stages, the floorplans, the clock trees and the scan insertion, and `make pictures` writes the layout pictures in `runs/`. Make `build/` a link to a folder outside the checkout if you want the results kept elsewhere.
 
 ## Documents
 
@@ -59,7 +58,9 @@ It runs the bench and the mutant check of both levels through the sign-off comma
 | `signoff` | the project's sign-off; only `SIGNOFF PASS` counts as signed off |
 | Yosys 0.69 with `read_slang` | synthesis |
 | OpenROAD | floorplan, placement, abstracts, checks |
-| Verilator 5.046 | the bench, through `signoff` |
+| Verilator 5.046 | the bench, through `signoff`, and the scan shift simulation |
+| Icarus Verilog 13 | the four-state reset check |
+| OpenSTA (`sta`) | flat timing, skew and group separation |
 | Python 3.11 | the reference model and vector generator |
 | KLayout's Python module (`$PYTHON_EXE`) | layout pictures |
 | GNU make | the flow and CI |

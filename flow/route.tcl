@@ -16,19 +16,9 @@ set_max_fanout $max_fanout [current_design]
 set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
 set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
 
-# Route globally
-puts "Route: global routing"
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose
-
-# Repair with global-route parasitics and route the changed nets again
-estimate_parasitics -global_routing
-puts "Route: repairing with global-route parasitics"
-global_route -start_incremental
-
 # Buffer every input port that still drives logic directly. Do it ahead of
-# the repair, because hold repair could not pad a scan input's path while
-# the port drove the first flop of its chain itself.
+# routing and repair, because hold repair could not pad a scan input's path
+# while the port drove the first flop of its chain itself.
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster [lindex $buffer_cell 0]]
 foreach bterm [$block getBTerms] {
@@ -54,8 +44,18 @@ foreach bterm [$block getBTerms] {
   $buffer setPlacementStatus PLACED
   puts "Route: buffered port [$bterm getName]"
 }
+detailed_placement
 
+# Route globally
+puts "Route: global routing"
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/route_congestion.rpt -verbose
+
+# Repair with global-route parasitics and route the changed nets again
 estimate_parasitics -global_routing
+puts "Route: repairing with global-route parasitics"
+global_route -start_incremental
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent

@@ -132,7 +132,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 54,480 cells, 8,128 um2
      - ``partition_signoff.rst``
    * - R4
-     - 7c6a06b
+     - 960ad22
      - dematch_partition
      - final, GDS, whole sign-off
      - +14.4

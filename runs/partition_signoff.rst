@@ -83,7 +83,7 @@ saw each of these ports drive the flop itself.
 R4: port buffers ahead of repair
 --------------------------------
 
-Run R4 routed R3's clock tree database again at commit 7c6a06b, with the
+Run R4 routed R3's clock tree database again at commit 960ad22, with the
 route stage buffering input ports before global routing and repair. The
 first try, which added the buffers inside the incremental global route,
 stopped with ``EST-0104 inconsistent parasitics state``. Detailed routing

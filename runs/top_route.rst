@@ -2,7 +2,7 @@ Top clock tree and routing (T5)
 ===============================
 
 Run T5 took ``firn_ddm`` from synthesis through its clock tree and into
-routing at commit 5a81d83, against the partition views of run R3 (the clock
+routing with the scripts of commit 960ad22, against the partition views of run R3 (the clock
 stage) and R4 (routing and later). It is the first run of the top's clock,
 route and final stages, and four attempts failed before it.
 

@@ -14,16 +14,16 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 |---|---|---|---|
 | Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, ce93cb6 |
 | Latency | fixed, at most 600 cycles | 550 on every record (goal `bench_latency_cycles`) | bench `test=workload`, ce93cb6 |
-| Partition setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +14.4 ps, hold -3.6 ps at FF on `scan_in[1]` (miss) | R4, 7c6a06b |
-| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 23 ps (sign-off), 14 ps | R4, 7c6a06b |
-| Partition static IR drop | 0.4% of the slice's 3% | 0.34% VDD | R4, 7c6a06b |
-| Partition DRC, LVS, equivalence, RTL match, crossings, gate simulation | pass | pass | R4, 7c6a06b |
-| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R4, 7c6a06b |
-| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.8% | R4, 7c6a06b |
+| Partition setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +14.4 ps, hold -3.6 ps at FF on `scan_in[1]` (miss) | R4, 960ad22 |
+| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 23 ps (sign-off), 14 ps | R4, 960ad22 |
+| Partition static IR drop | 0.4% of the slice's 3% | 0.34% VDD | R4, 960ad22 |
+| Partition DRC, LVS, equivalence, RTL match, crossings, gate simulation | pass | pass | R4, 960ad22 |
+| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R4, 960ad22 |
+| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.8% | R4, 960ad22 |
 | Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4, c6ff53a |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition routed, about 229,000 in all | R4, 7c6a06b |
-| SLVT share | at most 28% at each level | 0.03% partition | R4, 7c6a06b |
-| Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 7c6a06b |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition routed, about 229,000 in all | R4, 960ad22 |
+| SLVT share | at most 28% at each level | 0.03% partition | R4, 960ad22 |
+| Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 960ad22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, ce93cb6 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, ce93cb6 |
 | Top clock tree, routing and sign-off, group separation, flat timing | sign-off and own scripts | see `runs/top_route.rst` | |

@@ -219,6 +219,19 @@ change was put through the same kind of review.
      - ``make sign-access`` (every pin of both SRAMs tested on its own, and
        the supply vias counted), and the floorplan check in CI holding the
        spine height and the orientation. Record ``runs/sign_sram_access.rst``.
+   * - F2
+     - serious
+     - Standing in the east half of the spine, the sign SRAMs cover x 174 to
+       210 um, which is the span of the east partitions' ``blk_*`` pins. The
+       SRAMs fill the spine's height, so some 280 nets reach those pins only
+       over them, and global routing overflowed on 9,821 edges there. In the
+       middle of the spine they cut the spine's west-east traffic instead
+       (4,003 edges after five iterations).
+     - The sign SRAMs stand at the spine's east end in front of the east
+       partitions' pin-free span (x 275 to 311 um), turned R0 so that their
+       pins face west to the merge. Global routing has no overflow.
+     - The floorplan check holds the orientation and pin side. Record
+       ``runs/top_route.rst`` (runs T5 and T6).
 
 Findings that did not hold
 --------------------------

@@ -306,9 +306,12 @@ about the x-axis, so every partition's port edge faces the spine and the port
 order along it is kept. Channels between partitions and to the die edge are
 at most 10 um. The spine band is 45 um tall. It holds the input stage
 at its west end, configuration, dealer, BIST, reset and test clocking near the
-middle, and the merge and output stage at its east end. The two sign SRAMs
-stand side by side in the east half of the spine, mirrored (MY) so that their
-pin edges face east toward the merge. They cannot be turned by a right
+middle, and the merge and output stage toward its east end. The two sign
+SRAMs stand side by side at the east end of the spine, in front of the part
+of the east partitions' edge that carries no pin, unmirrored (R0) so that
+their pin edges face west toward the merge. Because they fill the spine's
+height, the spine's traffic can pass them only on M5 to M7, so they must not
+stand between the dealer and any partition pins. They cannot be turned by a right
 angle: each pin is a small M4 square inside the macro's M4 obstruction and M4
 runs only horizontally, so a turned SRAM leaves the router no access point on
 any pin (``runs/sign_sram_access.rst``). Standing, they set the spine at

@@ -228,3 +228,16 @@ from the geometry and the scratch tests. The unturned SRAMs were checked for
 access points only. Nothing was routed, so whether the west SRAM's 139 pins
 escape through the 3 um gap, and whether the spine traffic fits over the SRAMs
 on M5 to M7, is open until the top is routed.
+
+R0 at the spine's east end
+--------------------------
+
+After the global-route overflow of run T5 (``runs/top_route.rst``) the sign
+SRAMs moved to the spine's east end and turned to R0, pins west. ``make
+sign-access`` on that floorplan reports every pin reached and both supplies
+joined::
+
+   u_sign_delay.u_sign0.u_macro R0: 139 signal pins reached, 0 without access
+   u_sign_delay.u_sign1.u_macro R0: 139 signal pins reached, 0 without access
+
+The picture ``firn_ddm_sign_sram_access.png`` now shows the west pin edge.

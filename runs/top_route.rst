@@ -98,13 +98,41 @@ those two partitions cannot stand in front of their pins, so some 280 nets
 on M5 to M7, where the SRAMs' own M5 straps also run. The placement picture
 ``firn_ddm_place.png`` shows the empty span beside the SRAMs.
 
-The floorplan must move the sign SRAMs off the ``blk_*`` spans of the east
-partitions, for example to the partitions' ``res_*`` spans, or split them
-between the two halves of the spine. That is a change of the plan's spine
-and needs the same review as the R90 change (review row F1).
+The partitions' pins all lie in the west two thirds of their spine edge
+(x 20 to 101 um of 150 um, from the abstract). Two placements of the SRAMs
+were judged at global route (five congestion iterations, scratch runs from
+the same netlist and scripts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign SRAMs
+     - Overflow
+     - Where
+   * - x 174 to 210 um, MY (T5)
+     - 9,821
+     - in front of the east partitions' ``blk_*`` pins
+   * - x 116 to 152 um, MY, in front of the west partitions' pin-free span
+     - 4,003 (M6 2,919)
+     - over the SRAMs, which cut the spine's west-east traffic
+   * - x 275 to 311 um, R0, in front of the east partitions' pin-free span
+       (T6)
+     - 0
+     -
+
+At the spine's east end only the merge's output to the output stage and the
+``out_*`` ports pass the SRAMs. The floorplan now places them there, turned
+R0 so that their pins face west to the merge (review row F2).
 
 Open
 ----
+
+- T5 was stopped in global routing. Run T6, with the SRAMs at the east end,
+  was started through the full flow at 12 threads.
+- The scan inputs of the partitions miss setup by up to 22 ps in func mode
+  after the clock stage, through the hold buffers that the same paths need
+  (``scan_in[86]`` to ``u_partition3/scan_in[4]``). Their func-mode budgets
+  at both levels must be set together.
 - The partition's flow reads the SDC again after ``delete_clock shift_clk``
   in the same way, so its hold repair also padded paths between ``clk`` and
   ``shift_clk``, which never run together. Its 1,500 hold buffers were not

@@ -23,7 +23,7 @@ layout = db.Layout()
 layout.read(definition, options)
 print(f"picture: read {definition}")
 
-# Find the west sign SRAM's lower east corner, where rd_out[0] leaves the pin edge toward the second SRAM
+# Find the west sign SRAM's lower west corner, where rd_out[0] leaves the pin edge toward the merge
 top = layout.top_cell()
 corner = None
 for instance in top.each_inst():
@@ -33,7 +33,7 @@ for instance in top.each_inst():
             corner = box
 if corner is None:
     sys.exit("picture: no fakeram_256x64 in the layout")
-window = db.DBox(corner.right - 2.8, corner.bottom - 0.3, corner.right + 1.2, corner.bottom + 2.5)
+window = db.DBox(corner.left - 1.2, corner.bottom - 0.3, corner.left + 2.8, corner.bottom + 2.5)
 
 # Show M4 to M7 with their vias, and the SRAM's M4 obstruction in red
 view = lay.LayoutView()

@@ -8,10 +8,10 @@ set check_max_channel 10.0
 # Hold the spine to the unturned sign SRAMs, 42 um tall with a 1.5 um halo on either side
 set check_spine {45.0 46.0}
 
-# Keep the sign SRAMs unturned and mirrored, with the pin edge east toward the merge. Turned by a right angle,
-# none of their M4 pins has an access point, because M4 is horizontal and the abstract obstructs M4 around each pin.
+# Keep the sign SRAMs unturned, with the pin edge west toward the merge. Turned by a right angle, none of
+# their M4 pins has an access point, because M4 is horizontal and the abstract obstructs M4 around each pin.
 set check_macros {
-  fakeram_256x64 {MY east {}}
+  fakeram_256x64 {R0 west {}}
 }
 set check_ports {
   in_* left spine

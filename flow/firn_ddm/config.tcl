@@ -16,6 +16,8 @@ set edge_gap 2.0
 set spine_height 45.0
 set core_margin 1.08
 set macro_halo 1.5
+# Leave room west of the sign SRAMs for the buffers of the east partitions' last pins
+set sign_pin_clearance 6.0
 # Keep cells 2 um off the partitions, where the spine's M5 straps stop for pin access. Rows in that band
 # were fed only along their M2 rails, and a scratch IR run put 5.7% of drop there.
 set partition_halo 2.0

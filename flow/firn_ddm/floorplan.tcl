@@ -31,7 +31,10 @@ place_macro -macro_name u_partition3 -location [list $east_x $south_y] -orientat
 set spine_south [expr {$south_y + $partition_height}]
 set spine_north $north_y
 
-# Stand the sign SRAMs side by side in the spine's east half, mirrored (MY) so that their pins face east to the merge
+# Stand the sign SRAMs side by side at the spine's east end, in front of the east partitions' pin-free span,
+# unmirrored (R0) so that their pins face west to the merge. They fill the spine's height, so the spine's
+# traffic can pass them only on M5 to M7. In front of the east partitions' blk_* pins, and next in the middle
+# of the spine, global routing overflowed around them.
 set signs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
@@ -42,10 +45,17 @@ set signs [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 set m5_origin [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] 0]
 set m4_origin [lindex [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY] 0]
 set track_pitch [ord::microns_to_dbu 0.048]
-set sign_x [expr {$die_width / 2 + $channel}]
+set last_pin_x 0
+foreach mterm [$partition getMTerms] {
+  if {[$mterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set last_pin_x [expr {max($last_pin_x, [[$mterm getBBox] xMax])}]
+}
+set sign_x [expr {$east_x + [ord::dbu_to_microns $last_pin_x] + $sign_pin_clearance}]
 set sign_y [expr {$spine_south + $macro_halo}]
 foreach inst $signs {
-  place_macro -macro_name [$inst getName] -location [list $sign_x $sign_y] -orientation MY
+  place_macro -macro_name [$inst getName] -location [list $sign_x $sign_y] -orientation R0
 
   # Put every pin center on an M4 and an M5 track, moving up only so that the south halo stays clear of the partition
   set pin [[$inst findITerm clk] getBBox]
@@ -58,7 +68,7 @@ foreach inst $signs {
   $inst setLocation [expr {$origin_x + $shift_x}] [expr {$origin_y + $shift_y}]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "Sign SRAM %s: MY at (%.3f, %.3f) um, %.3f um below and %.3f um above it" [$inst getName] \
+  puts [format "Sign SRAM %s: R0 at (%.3f, %.3f) um, %.3f um below and %.3f um above it" [$inst getName] \
     [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
     [expr {[ord::dbu_to_microns [$box yMin]] - $spine_south}] [expr {$spine_north - [ord::dbu_to_microns [$box yMax]]}]]
   set sign_x [expr {[ord::dbu_to_microns [$box xMax]] + 2 * $macro_halo}]

@@ -25,11 +25,11 @@ add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.224 -pitch 10.
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partitions -layers {M7 M8}
 
-# Cross the sign SRAMs' flat M4 supply pins with M5 straps and drop them from the M8 mesh. The straps are
-# counted from the west edge and stop 2.4 um short of the east pin edge, because a via stack closer than 2 um
-# takes the pins' access away. The count holds for MY only.
+# Cross the sign SRAMs' flat M4 supply pins with M5 straps and drop them from the M8 mesh. The straps start
+# 3.4 um east of the west pin edge, because a via stack closer than 2 um takes the pins' access away. The
+# offset holds for R0 only.
 define_pdn_grid -name signs -macro -cells fakeram_256x64 -grid_over_boundary -voltage_domains CORE \
   -halo {2 2 2 2}
-add_pdn_stripe -grid signs -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0 -number_of_straps 7
+add_pdn_stripe -grid signs -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 3.4 -number_of_straps 7
 add_pdn_connect -grid signs -layers {M4 M5}
 add_pdn_connect -grid signs -layers {M5 M8} -cut_pitch {0.34 0.08}

@@ -102,9 +102,9 @@ The die is derived from the partition's real size (w by h): its width is 2w + 3 
 | die | 2 x 149.904 + 28.5 = 328.320 by 2 x 117.180 + 49 = 283.360, rounded to 283.500 um, aspect 1.16 |
 | spine | 42 + 2 x 1.5 = 45 um, 45.14 um as drawn |
 
-`u_partition0` and `u_partition1` form the north row as drawn (R0). `u_partition2` and `u_partition3` form the south row, mirrored about the x axis (MX), so that every partition's port edge faces the spine with the port order kept. The two sign SRAMs (`fakeram_256x64`) stand side by side in the spine's east half, starting 9.5 um east of the die's middle, with 3 um (two halos) between them. They are mirrored about the y axis (MY), which puts their pin edge on the east side, toward the merge and output stage at the spine's east end. The floorplan then moves each SRAM up by less than one track, so that every pin center lies on an M4 and an M5 track.
+`u_partition0` and `u_partition1` form the north row as drawn (R0). `u_partition2` and `u_partition3` form the south row, mirrored about the x axis (MX), so that every partition's port edge faces the spine with the port order kept. The two sign SRAMs (`fakeram_256x64`) stand side by side at the spine's east end, with 3 um (two halos) between them. They start 6 um east of the east partitions' last signal pin, which the floorplan finds in the partition's abstract, so that they stand in front of the pin-free part of that edge. They are unturned (R0), which puts their pin edge on the west side, toward the merge. Because they fill the spine's height, everything that passes them runs on M5 to M7. Standing in front of the east partitions' `blk_*` pins, and later in the middle of the spine, they left global routing with thousands of overflowing edges around them (`runs/top_route.rst`). The floorplan then moves each SRAM up by less than one track, so that every pin center lies on an M4 and an M5 track.
 
-You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square inside the macro's M4 obstruction, and M4 only runs horizontally, so a turned SRAM leaves the router no access point on any pin. The floorplan check holds the SRAMs to MY.
+You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square inside the macro's M4 obstruction, and M4 only runs horizontally, so a turned SRAM leaves the router no access point on any pin. The floorplan check holds the SRAMs to R0.
 
 | Ports | Edge | Range |
 |---|---|---|
@@ -113,7 +113,7 @@ You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square
 | `test_*`, `scan_*`, `bist_*` | south | the channel between `u_partition2` and `u_partition3` |
 | `clk`, `rst_n` | north | the channel between `u_partition0` and `u_partition1` |
 
-Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 10.8 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps are counted from the SRAM's west edge and end 2.45 um short of the pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
+Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 10.8 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
 
 `make sign-access` runs the router's pin access on the SRAMs and their surroundings in the top floorplan, counts the supply vias on each SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`. It must report 139 of 139 signal pins reached for each SRAM.
 

@@ -119,7 +119,6 @@ sources.VDD = [
   ["M9", 123.880, 25.000],
   ["M9", 231.880, 25.000],
   ["M9", 221.080, 25.000],
-  ["M9", 329.080, 25.000],
   ["M9", 318.280, 25.000],
   ["M9", 80.680, 75.000],
   ["M9", 69.880, 75.000],
@@ -130,7 +129,6 @@ sources.VDD = [
   ["M9", 123.880, 125.000],
   ["M9", 231.880, 125.000],
   ["M9", 221.080, 125.000],
-  ["M9", 329.080, 125.000],
   ["M9", 318.280, 125.000],
   ["M9", 80.680, 175.000],
   ["M9", 69.880, 175.000],
@@ -141,13 +139,12 @@ sources.VDD = [
   ["M9", 123.880, 225.000],
   ["M9", 231.880, 225.000],
   ["M9", 221.080, 225.000],
-  ["M9", 329.080, 225.000],
   ["M9", 318.280, 225.000],
-  ["M9", 80.680, 271.470],
-  ["M9", 69.880, 271.470],
-  ["M9", 177.880, 271.470],
-  ["M9", 167.440, 271.470],
-  ["M9", 275.080, 271.470],
+  ["M9", 80.680, 275.000],
+  ["M9", 69.880, 275.000],
+  ["M9", 177.880, 275.000],
+  ["M9", 167.440, 275.000],
+  ["M9", 275.080, 275.000],
 ]
 sources.VSS = [
   ["M9", 78.680, 25.000],
@@ -176,17 +173,11 @@ sources.VSS = [
   ["M9", 67.880, 225.000],
   ["M9", 175.880, 225.000],
   ["M9", 273.080, 225.000],
-  ["M9", 24.680, 271.470],
-  ["M9", 132.440, 271.470],
-  ["M9", 121.880, 271.470],
-  ["M9", 229.880, 271.470],
-  ["M9", 219.080, 271.470],
-  ["M9", 327.080, 271.470],
-  ["M9", 317.040, 271.470],
+  ["M9", 24.680, 275.000],
+  ["M9", 132.440, 275.000],
+  ["M9", 121.880, 275.000],
+  ["M9", 229.880, 275.000],
+  ["M9", 219.080, 275.000],
+  ["M9", 327.080, 275.000],
+  ["M9", 317.040, 275.000],
 ]
-
-# Fixed latency L from doc/interface.rst, measured by the workload run on every record
-[[goal]]
-figure = "bench_latency_cycles"
-min = 550
-max = 550

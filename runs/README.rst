@@ -142,6 +142,28 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 54,485 cells, 8,128 um2
      - ``partition_signoff.rst``
+   * - T5
+     - 960ad22
+     - firn_ddm
+     - clock tree, stopped in global routing
+     - -22.4 (flow)
+     - -205.6
+     - 
+     - 9,821 (scratch, 5 iterations)
+     - 
+     - 12,996 cells
+     - ``top_route.rst``
+   * - T6
+     - 22adb50
+     - firn_ddm
+     - final, GDS, sign-off timing and layout
+     - -19.1
+     - 
+     - -77.6 ps (shift, SS)
+     - 0
+     - 0
+     - 13,866 cells, 2,058 um2
+     - ``top_route.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` are written from the placed databases of runs

@@ -137,3 +137,67 @@ Open
   in the same way, so its hold repair also padded paths between ``clk`` and
   ``shift_clk``, which never run together. Its 1,500 hold buffers were not
   broken down by clock.
+
+T6: the top routed to GDS
+-------------------------
+
+Run T6 took the top from synthesis to GDS at commit 22adb50 with the sign
+SRAMs at the spine's east end, at 12 threads, against the partition views of
+run R4. The clock stage put 7 balance buffers on ``core_clk`` (mean latency
+at SS 463 ps at the top's registers and at the partitions' flops alike).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow's reports, SS, extracted)
+     - T6
+   * - global-route overflow
+     - 0
+   * - detailed-route markers
+     - 0
+   * - placed cells (no fill, taps or decap)
+     - 13,866, 2,058 um2, 10.2% of the core outside the macros
+   * - flavours
+     - 78.0% LVT, 21.3% RVT, 0.7% SLVT
+   * - setup WNS
+     - -21.3 ps, TNS -145.2 ps, all on partition scan inputs in func mode
+       (``scan_in[96]`` to ``u_partition3/scan_in[14]``)
+   * - worst hold
+     - -77.6 ps in shift mode (``u_partition1/scan_in[0]``), -6.0 ps on
+       ``u_bist.start_sync_reg/D``, -1.0 ps on ``u_merge.res_data_q[249]``
+
+The scan input misses at the top and the partition's own scan input hold
+misses come from the same budgets: 300 ps (top) and 800 ps (partition) in
+func mode, and a zero minimum everywhere. They are the next change, made at
+both levels together.
+
+Sign-off's timing and layout checks on T6 (``--only timing`` and ``--only
+layout``, with the partitions by their R4 views) pass placement, macros,
+grid, routing, antenna, power, corners, parasitics, clocks, sdc, constrained
+and exceptions. They find:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup -19.1 ps (func, SS, 13 partition scan inputs); hold -77.6 ps
+       (shift, SS, ``scan_in[34]`` to ``u_partition1/scan_in[0]``) and
+       -6.0 ps (func, FF, ``u_bist.start_sync_reg``)
+   * - electrical
+     - 8 pins over the 0.32 ns slew limit, worst 0.401 ns
+   * - ir
+     - 12.19% of VDD at ``hold5364`` (271.4, 121.2 um), 3.36% of VSS at
+       ``u_sign1``, against the top's 2%
+   * - power
+     - 214.9 mW (the partitions at 49.7 mW each from their own run)
+   * - wire
+     - 178,310 um
+
+The drop sits in the spine rows beside the SRAMs' west edge, where the
+spine's M5 straps stop 2 um short of the macros and the rails are fed only
+along M2, as at the partitions' edges before T6 (``partition_halo``). DRC,
+LVS and gate simulation were not run on T6. The logic checks (``--only
+logic``) pass: equivalence with the synthesized netlist, every register's
+next state equal to the RTL's, structure and crossings.

@@ -4,7 +4,7 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Placed top level: four partitions around the spine](runs/firn_ddm_place_small.png)
 
-The slice is built at full size at both levels. The partition is routed to GDS and passes every sign-off check but hold on two scan input ports (-3.6 ps at FF). The top is routed against the partition's views, and its sign-off is listed below. Neither level is signed off.
+The slice is built at full size at both levels and routed to GDS. The partition passes every sign-off check but hold on two scan input ports (-3.6 ps at FF). The top, routed against the partition's views, passes sign-off's placement, grid, routing, power, logic and clock checks, and misses on scan-port timing, eight slew limits and the static IR drop beside the sign SRAMs. Neither level is signed off.
 
 ## Targets
 
@@ -20,13 +20,16 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 | Partition DRC, LVS, equivalence, RTL match, crossings, gate simulation | pass | pass | R4, 960ad22 |
 | Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R4, 960ad22 |
 | Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.8% | R4, 960ad22 |
-| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T4, c6ff53a |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition routed, about 229,000 in all | R4, 960ad22 |
-| SLVT share | at most 28% at each level | 0.03% partition | R4, 960ad22 |
+| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T6, 22adb50 |
+| Top setup and hold, routed, every mode | 0 ps or better | setup -19.1 ps (func, partition scan inputs), hold -77.6 ps (shift, `scan_in[34]`), -6.0 ps (BIST start) (misses) | T6, 22adb50 |
+| Top routing | no overflow, no DRC marker, M1 to M7, M8 and M9 for power | 0 overflow, 0 markers | T6, 22adb50 |
+| Top static IR drop | 2% of the slice's 3% | 12.19% VDD beside the sign SRAMs (miss) | T6, 22adb50 |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition and 13,866 at the top, routed, 231,806 in all | R4, 960ad22; T6, 22adb50 |
+| SLVT share | at most 28% at each level | 0.03% partition, 0.68% top | R4, 960ad22; T6, 22adb50 |
 | Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 960ad22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, ce93cb6 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, ce93cb6 |
-| Top clock tree, routing and sign-off, group separation, flat timing | sign-off and own scripts | see `runs/top_route.rst` | |
+| Group separation, flat timing, skew across the hierarchy | own scripts | see `runs/top_route.rst` | T6, 22adb50 |
 
 What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`, and within the sign-off's `size` bar. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
 

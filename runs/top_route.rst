@@ -201,3 +201,47 @@ along M2, as at the partitions' edges before T6 (``partition_halo``). DRC,
 LVS and gate simulation were not run on T6. The logic checks (``--only
 logic``) pass: equivalence with the synthesized netlist, every register's
 next state equal to the RTL's, structure and crossings.
+
+Own checks on T6
+----------------
+
+The flat checks read the top's and the partition's final netlists and SPEFs
+in one ``sta`` session a corner and mode (``make checks-timing
+checks-skew checks-separation``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - SS
+     - FF
+   * - setup WNS, every mode
+     - +34.8 ps
+     - +209.6 ps
+   * - hold WNS, func, capture and bist
+     - -40.9 ps (TNS -465 ps)
+     - -30.0 ps (TNS -1,362 ps)
+   * - hold WNS, shift
+     - +25.8 ps
+     - -6.0 ps
+   * - skew of ``clk``, each partition
+     - 39.5 ps
+     - 23.2 ps
+   * - skew of ``clk``, the top's registers
+     - 71.2 ps
+     - 65.8 ps
+   * - skew of ``clk``, the whole slice (limit 100 ps)
+     - 155.5 ps (fail)
+     - 111.0 ps (fail)
+   * - smallest separation of adjacent shift groups (limit 1,600 ps)
+     - 1,727.7 ps (groups 0 and 1)
+     - 1,825.1 ps (groups 0 and 1)
+
+The worst flat hold paths run from top ``scan_in`` ports into the SI pins of
+``u_merge`` registers and from partition ``res_data`` registers into
+``u_merge`` (-7.9 ps). The flat script takes its port budgets from every
+register of the slice, while sign-off times the top with the partitions'
+views, so the port figures differ. With extracted wires the top's registers
+are clocked 469 to 540 ps at SS and the partitions' flops 385 to 457 ps: the
+seven balance buffers that the flow's estimate asked for are about three too
+many, and the latest sink is a sign SRAM's clock pin.

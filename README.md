@@ -29,7 +29,9 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 | Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 960ad22 |
 | Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, ce93cb6 |
 | Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, ce93cb6 |
-| Group separation, flat timing, skew across the hierarchy | own scripts | see `runs/top_route.rst` | T6, 22adb50 |
+| Shift group separation at the flops, SS and FF | at least 1.6 ns | 1.728 ns (SS), 1.825 ns (FF) | T6, 22adb50 |
+| Skew across the hierarchy | 100 ps | 155.5 ps at SS, 111.0 ps at FF (miss); 39.5 ps inside a partition | T6, 22adb50 |
+| Flat timing across the hierarchy | met at SS and FF, every mode | setup met, hold -40.9 ps at SS on top scan ports (miss) | T6, 22adb50 |
 
 What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`, and within the sign-off's `size` bar. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
 

@@ -51,6 +51,15 @@ module dematch_engine (
   output logic        tail_misfit
 );
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // -------------------------------------------------------------------------
   // Label buffers, one current and one next half-word per context
   // -------------------------------------------------------------------------
@@ -110,7 +119,7 @@ module dematch_engine (
 
     // Check that the next half-word arrived in time
     always_ff @(posedge clk) begin
-      if (!rst && phase == 2'(c) && !start && loop_f_valid && loop_f_index[3:0] == 4'd15 && loop_f_index != 7'd127) begin
+      if (checks_on && !rst && phase == 2'(c) && !start && loop_f_valid && loop_f_index[3:0] == 4'd15 && loop_f_index != 7'd127) begin
         assert (label_next_valid[c]);
       end
     end
@@ -294,7 +303,7 @@ module dematch_engine (
 
   // Check that a context holds one block
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(start && loop_f_valid));
       assert (!(loop_r_go && !loop_r_valid));
     end
@@ -788,7 +797,7 @@ module dematch_engine (
 
   // Check that a context holds one block
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(range_start && s3_r_valid && !last_step));
     end
   end
@@ -848,7 +857,7 @@ module dematch_engine (
 
   // Check the word index of every write
   always_ff @(posedge clk) begin
-    if (!rst && active && complete) begin
+    if (checks_on && !rst && active && complete) begin
       assert (s3_count[7:6] != 2'd3);
     end
   end

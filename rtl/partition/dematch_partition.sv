@@ -454,8 +454,17 @@ module dematch_partition #(
     end
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst_shared),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_shared && outq_write_enable) begin
+    if (checks_on && !rst_shared && outq_write_enable) begin
       assert (region_blocks[outq_write_address[5:2]] != 2'd0);
     end
   end

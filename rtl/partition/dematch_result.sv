@@ -201,9 +201,18 @@ module dematch_result #(
     data_misfit <= tag_misfit;
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // Check that the one-hot copy follows the read region
   always_ff @(posedge clk) begin
-    if (!rst && issue) begin
+    if (checks_on && !rst && issue) begin
       assert (read_select == (16'd1 << read_region));
     end
   end

@@ -184,13 +184,22 @@ module dematch_scheduler #(
     assign start[e] = staged && (staged_engine == EW'(e)) && (phase == staged_context);
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // Check that a block waits at most one turn for its phase, and that the
   // start data hold until the block's first turn ends
   logic [1:0] start_recent;
 
   always_ff @(posedge clk) begin
     start_recent <= {start_recent[0], |start};
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(loaded && staged && phase != staged_context));
       assert (!(loaded && (|start || |start_recent)));
     end

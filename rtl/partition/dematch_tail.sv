@@ -207,9 +207,18 @@ module dematch_tail (
     end
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // Check that a carry out of the window has an open run to reach
   always_ff @(posedge clk) begin
-    if (!rst && a_active && remaining != 9'd0) begin
+    if (checks_on && !rst && a_active && remaining != 9'd0) begin
       assert (!(round_up && a_ceiling_full && (skip || !lead_valid)));
     end
   end

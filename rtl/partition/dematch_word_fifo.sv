@@ -49,9 +49,18 @@ module dematch_word_fifo #(
     end
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // Check overflow and underflow
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
     end

@@ -157,9 +157,18 @@ module dematch_write_arbiter #(
     end
   end
 
+  // Hold the checks until a reset has acted
+  logic checks_on;
+
+  dematch_check_enable u_check_enable (
+    .clk    (clk),
+    .rst    (rst),
+    .enable (checks_on)
+  );
+
   // Check that tails never overlap and that no word is dropped
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (checks_on && !rst) begin
       assert ((tail_valid & (tail_valid - 1'b1)) == '0);
       for (int e = 0; e < ENGINES; e++) begin
         assert (!(push_valid[e] && fifo_full[e] && !fifo_pop[e]));

@@ -77,8 +77,15 @@ build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
 build/$(1)/5_route.odb: build/$(1)/stamps/route
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_route.log flow/route.tcl
 
-build/$(1)/stamps/final: build/$(1)/5_route.odb FORCE
-	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+# Extract the routed wires in a session of their own, then repair on them and route the changes
+build/$(1)/stamps/eco: build/$(1)/5_route.odb FORCE
+	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+build/$(1)/5_eco.odb: build/$(1)/stamps/eco
+	LEVEL=$(1) STAGE=5_route $$(OPENROAD) -log build/$(1)/logs/5_extract.log flow/extract.tcl
+	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_eco.log flow/eco.tcl
+
+build/$(1)/stamps/final: build/$(1)/5_eco.odb FORCE
+	@scripts/stamp $$@ build/$(1)/5_eco.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v &: build/$(1)/stamps/final
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
 
@@ -91,9 +98,10 @@ $$(VIEWS_$(1)) &: build/$(1)/stamps/abstract
 	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl || exit 1; \
 	done
 
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-views
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-views
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_eco.odb
 $(1)-final: build/$(1)/6_final.odb
 $(1)-views: $$(VIEWS_$(1))
 endef

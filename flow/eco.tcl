@@ -1,18 +1,187 @@
-# Timing repair round
+# Repair on extracted wires
 
 source flow/setup.tcl
-read_corner SS
-read_db $out/$::env(ECO_FROM).odb
-set_parasitics
+read_corners {SS FF}
+read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
-estimate_parasitics -placement
+set_dont_use $dont_use_cells
+set_max_fanout $max_fanout [current_design]
 
-# Repair setup and legalize
-repair_timing -setup -setup_margin $setup_margin_ps
+# Estimate every net from placement first, so that the nets that the repair
+# makes get estimates, then annotate the routed nets with their extraction
+set_parasitics
+estimate_parasitics -placement
+foreach corner {SS FF} {
+  read_spef -corner $corner $out/5_route.spef
+}
+
+# Report the routed timing on extracted wires
+proc report_eco {stage} {
+  foreach corner {SS FF} {
+    set setup [[lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
+    set hold [[lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
+    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+  }
+  report_check_types -max_slew -max_capacitance -violators
+}
+report_eco routed
+
+# Note each net's pins and each cell's master, to find what the repair changes
+set block [ord::get_db_block]
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+# Pad each hold endpoint under the margin with one buffer at its pin in a
+# round, where setup has room for it. The margin covers the difference
+# between this extraction and sign-off's. repair_timing -hold is left out,
+# because a later insert_buffer in the same session stops with signal 11.
+set hold_margin 8
+set pad_cell BUFx2_ASAP7_75t_R
+set pad_setup_floor 30
+global_route -start_incremental
+for {set round 1} {$round <= 4} {incr round} {
+  set pins {}
+  foreach corner {SS FF} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+        -group_path_count 500 -endpoint_path_count 1] {
+      lappend pins [$path_end pin]
+    }
+  }
+  set padded 0
+  foreach pin [lsort -unique $pins] {
+    set pin_name [get_full_name $pin]
+    set setup_slack [get_property $pin slack_max]
+    if {$setup_slack < $pad_setup_floor} {
+      puts "ECO: leaving $pin_name, setup slack $setup_slack ps"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL"} {
+      lassign [$iterm getAvgXY] found x y
+    } else {
+      set bterm [$block findBTerm $pin_name]
+      if {$bterm eq "NULL"} {
+        error "ECO: no cell pin or port for the endpoint $pin_name"
+      }
+      set box [$bterm getBBox]
+      set x [$box xMin]
+      set y [$box yMin]
+    }
+    incr padded
+    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
+  }
+  puts "ECO: round $round padded $padded endpoints"
+  if {$padded == 0} {
+    break
+  }
+}
+
+# Strengthen the driver of every pin over its slew limit. repair_design
+# judges the nets by placement estimates, which showed none of these long
+# broadcast nets over the limit. A buffer is swapped for a BUFx6f, and any
+# other driver gets a BUFx4 beside it for the whole net.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set strengthened {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins [string map {[ {\[} ] {\]}} $pin_name]]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq "" || [lsearch -exact $strengthened [get_full_name $net]] >= 0} {
+    continue
+  }
+  lappend strengthened [get_full_name $net]
+  set driver_cell [get_cells -of_objects $driver]
+  set master [get_property $driver_cell ref_name]
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]L?)$} $master -> flavour]} {
+    puts "ECO: $pin_name, $master [get_full_name $driver_cell] swapped for BUFx6f"
+    replace_cell $driver_cell BUFx6f_ASAP7_75t_$flavour
+  } else {
+    set iterm [sta::sta_to_db_pin $driver]
+    lassign [$iterm getAvgXY] found x y
+    puts "ECO: $pin_name, $master [get_full_name $driver_cell] buffered with BUFx4"
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew -net_name eco_slew_net
+  }
+}
+report_eco repaired
+
+# Legalize only what the repair added or resized, one site clear of every
+# other cell. A pad that abutted its flop took the SI pin's last access point
+# (DRT-1231).
+set locked {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend moved [$inst getName]
+  }
+}
+if {[llength $moved] > 0} {
+  set_placement_padding -instances [get_cells $moved] -left 1 -right 1
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-source flow/report.tcl
-report_stage eco
-write_db $out/$::env(ECO_FROM)_eco.odb
+# Take the wires off every net whose pins, or whose cells, changed
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "ECO: [dict size $changed_cells] cells added or resized, $rerouted nets to route again"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
+detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+write_db $out/5_eco.odb

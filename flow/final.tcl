@@ -5,7 +5,7 @@ source flow/setup.tcl
 # Read the slow, typical and fast corners
 read_corners {SS TT FF}
 
-read_db $out/5_route.odb
+read_db $out/5_eco.odb
 set_parasitics
 set ::clock_tree_built 1
 read_sdc $sdc_file

@@ -382,7 +382,9 @@ a solid background, so that every SRAM holds zeros at the end of a run.
 
 Both outputs hold until the next rising edge of ``bist_start`` or a reset.
 ``rst_n`` stops a run and drives both outputs low from edge a + 3. Every SRAM word is overwritten
-by a run, so you must reload the composition tables afterwards.
+by a run, so you must reload the composition tables afterwards. A run stopped
+by ``rst_n`` leaves the SRAM contents undefined, and the tables must be
+reloaded in the same way.
 
 Test modes
 ----------
@@ -463,7 +465,9 @@ with every phase low. Drive a scan load as follows:
 
 ``scan_en`` and ``test_mode`` select each group's clock in a clock multiplexer
 ahead of its tree, so they must change only with ``clk`` low and the ring
-parked. In test mode every SRAM returns on its read data the word that is present on
+parked. Changed that way, they give no group a clock edge, so entering and
+leaving shift mode with no pulse on ``test_shift`` leaves every register and
+SRAM as it was. In test mode every SRAM returns on its read data the word that is present on
 its write data in the same cycle, so that logic behind an SRAM is observable
 in capture. SRAM writes still take effect in test mode. The sign delay line is
 held in two of these SRAMs, so records are defined only for blocks whose sign

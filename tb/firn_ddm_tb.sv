@@ -60,6 +60,7 @@ class firn_ddm_bench;
     bit bist_start;
     bit test_rst_n;
     bit test_mode;
+    bit shift_visit;
     string note;
   } beat_t;
 
@@ -90,6 +91,7 @@ class firn_ddm_bench;
   bit bist_level;
   bit test_rst_level;
   bit test_mode_level;
+  bit shift_visit_level;
   bit last_rst;
   bit last_bist;
   string pending_note;
@@ -164,6 +166,7 @@ class firn_ddm_bench;
     last_bist = 0;
     set_test_rst(1);
     set_test_mode(0);
+    set_shift_visit(0);
     measure_latency = 0;
     latency_count = 0;
     accept_from = NEVER;
@@ -219,6 +222,7 @@ class firn_ddm_bench;
     item.bist_start = bist_level;
     item.test_rst_n = test_rst_level;
     item.test_mode = test_mode_level;
+    item.shift_visit = shift_visit_level;
     item.note = pending_note;
     pending_note = "";
     beat_queue.push_back(item);
@@ -276,6 +280,10 @@ class firn_ddm_bench;
 
   function void set_test_mode(bit level);
     test_mode_level = level;
+  endfunction
+
+  function void set_shift_visit(bit level);
+    shift_visit_level = level;
   endfunction
 
   // Message printed when the next beat is driven
@@ -1229,6 +1237,9 @@ class firn_ddm_bench;
     end
   endfunction
 
+  // Pulse test_rst_n and visit shift mode without test_shift in traffic. The
+  // ring stays parked, so no group takes a clock edge in shift mode and every
+  // record must come out as usual.
   function void run_reset_test();
     make_plan(max_blocks);
     load_plan_schedule();
@@ -1240,6 +1251,12 @@ class firn_ddm_bench;
         set_test_rst(1);
         note("test_rst_n pulsed");
       end
+      if (n % 24 == 18) begin
+        set_shift_visit(1);
+        note("shift mode visited in every low phase of clk");
+      end
+      if (n % 24 == 22)
+        set_shift_visit(0);
       send_vector(plan[n]);
     end
   endfunction
@@ -1479,6 +1496,17 @@ module firn_ddm_tb;
         // Change test_mode only while clk is low
         if (item.test_mode != test_mode) begin
           #(period_ns * 0.5);
+          test_mode = item.test_mode;
+
+        // Enter and leave shift mode within the low phase, ring parked
+        end else if (item.shift_visit) begin
+          #(period_ns * 0.35);
+          test_mode = 1;
+          #(period_ns * 0.05);
+          scan_en = 1;
+          #(period_ns * 0.1);
+          scan_en = 0;
+          #(period_ns * 0.05);
           test_mode = item.test_mode;
         end
       end else begin

@@ -67,9 +67,9 @@ foreach clock $clocks {
   set_output_delay {*}$outside -min 0 -add_delay $spine_outputs
 
   # Check scan ports
-  set_input_delay {*}$outside -max [expr {$shift ? 4500 : 800}] -add_delay [get_ports scan_in*]
+  set_input_delay {*}$outside -max [expr {$shift ? 4500 : 600}] -add_delay [get_ports scan_in*]
   set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_in*]
-  set_output_delay {*}$outside -max [expr {$shift ? 4500 : 600}] -add_delay [get_ports scan_out*]
+  set_output_delay {*}$outside -max [expr {$shift ? 4500 : 400}] -add_delay [get_ports scan_out*]
   set_output_delay {*}$outside -min 0 -add_delay [get_ports scan_out*]
 }
 

@@ -103,8 +103,11 @@ for {set group 0} {$group < 5} {incr group} {
   if {$::sdc_mode in {shift flow}} {
     lappend budgets shift_clk$group 4000
   }
+  # Give the scan ports a small budget against clk in the other modes. They
+  # carry data only in shift mode, and their routes need room for the delay
+  # that hold against the partitions' trees takes there.
   if {$::sdc_mode ne "shift"} {
-    lappend budgets clk 300
+    lappend budgets clk 100
   }
 
   foreach {clock budget} $budgets {

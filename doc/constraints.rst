@@ -184,8 +184,8 @@ clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and every output sees
      - shift, flow
    * - ``scan_in``, ``scan_out``
      - ``clk``
-     - 300
-     - 300
+     - 100
+     - 100
      - func, capture, bist, flow
    * - ``test_mode``, ``scan_en``
      - ``clk``
@@ -196,9 +196,11 @@ clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and every output sees
 Group g takes ``scan_in`` and ``scan_out`` bits 0 to 9 for g = 0, and bits
 20g - 10 to 20g + 9 for a partition group. The tester samples the scan
 outputs only in shift mode. In the other modes the scan ports are still timed
-against ``clk`` so that no port is left unconstrained. Their 300 ps budget is
-met easily, because only a flop, a buffer and the route lie between a chain
-end and its port. In shift mode the data ports are timed against group 0's
+against ``clk`` so that no port is left unconstrained. Their budget there is
+100 ps, because the route from a south pin to a partition's ``scan_in`` must
+also carry the delay that shift-mode hold takes against the partition's tree.
+With 300 ps, run T6 met neither: hold repair stopped at setup, and shift hold
+missed by 77.6 ps. In shift mode the data ports are timed against group 0's
 phase for the same reason.
 
 At the top, ``shift_clk1`` to ``shift_clk4`` reach no register outside the
@@ -248,11 +250,11 @@ skew across the hierarchy, rounded up to the next 100 ps.
      - 354
      - 500
    * - ``scan_in``, func, capture and bist
-     - 300 + 373
-     - 800
-   * - ``scan_out``, func, capture and bist
-     - 183 + 300
+     - 100 + 373
      - 600
+   * - ``scan_out``, func, capture and bist
+     - 183 + 100
+     - 400
    * - ``scan_in``, ``scan_out``, shift
      - 4000 + 373
      - 4500
@@ -271,8 +273,12 @@ register and from its last register to an output pin. Every partition port is
 registered next to its pin. At the smallest slew and load its views give at
 most 69 ps of setup at a spine input and at most 135 ps from the clock pin to
 a spine output, tree included, so it keeps over 300 ps of margin. The scan
-ports keep 63 ps (``scan_in``, 107 ps of setup against 170 ps) and 195 ps
-(``scan_out``, 175 ps against 370 ps) in the modes other than shift.
+ports have 370 ps (``scan_in``) and 570 ps (``scan_out``) in the modes other
+than shift. The ``scan_in`` paths need that room, because shift-mode hold
+against the partition's tree pads them with buffers. With 800 ps at ``scan_in``
+the ECO stage of run R5 had to leave six endpoints under its 8 ps hold margin
+(the worst at 1.8 ps), since their setup in the 1 GHz modes had under 30 ps
+to spare.
 
 .. list-table:: Partition budgets
    :header-rows: 1
@@ -295,8 +301,8 @@ ports keep 63 ps (``scan_in``, 107 ps of setup against 170 ps) and 195 ps
      - 4500
      - ``shift_clk``, shift mode
    * - ``scan_in``, ``scan_out``
-     - 800
      - 600
+     - 400
      - ``clk``, other modes
    * - ``test_mode``, ``scan_en``
      - 0, bounded by 5000

@@ -56,12 +56,12 @@ output_ns = [0.0, 4.5]
 [[timing.port]]
 name = ["scan_in"]
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 0.6]
 
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func", "capture", "bist"]
-output_ns = [0.0, 0.6]
+output_ns = [0.0, 0.4]
 
 [[timing.port]]
 name = ["*"]

@@ -55,8 +55,8 @@ output_ns = [0.0, 0.5]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "capture", "bist"]
-input_ns = [0.0, 0.3]
-output_ns = [0.0, 0.3]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
 
 # Hardened partition
 [[macro]]
@@ -115,69 +115,135 @@ reason = "the chains are stitched by location after placement, and the scan port
 # Bump feed points, written by signoff/bump_sources.py from the top's layout
 [power]
 sources.VDD = [
+  ["M9", 32.080, 25.000],
   ["M9", 26.680, 25.000],
+  ["M9", 21.280, 25.000],
+  ["M9", 129.280, 25.000],
   ["M9", 123.880, 25.000],
+  ["M9", 118.480, 25.000],
   ["M9", 231.880, 25.000],
+  ["M9", 226.480, 25.000],
   ["M9", 221.080, 25.000],
+  ["M9", 323.680, 25.000],
   ["M9", 318.280, 25.000],
   ["M9", 80.680, 75.000],
+  ["M9", 75.280, 75.000],
   ["M9", 69.880, 75.000],
+  ["M9", 182.740, 75.000],
   ["M9", 177.880, 75.000],
+  ["M9", 172.480, 75.000],
   ["M9", 167.440, 75.000],
+  ["M9", 280.480, 75.000],
   ["M9", 275.080, 75.000],
+  ["M9", 269.680, 75.000],
+  ["M9", 32.080, 125.000],
   ["M9", 26.680, 125.000],
+  ["M9", 21.280, 125.000],
+  ["M9", 129.280, 125.000],
   ["M9", 123.880, 125.000],
+  ["M9", 118.480, 125.000],
   ["M9", 231.880, 125.000],
+  ["M9", 226.480, 125.000],
   ["M9", 221.080, 125.000],
+  ["M9", 323.680, 125.000],
   ["M9", 318.280, 125.000],
   ["M9", 80.680, 175.000],
+  ["M9", 75.280, 175.000],
   ["M9", 69.880, 175.000],
+  ["M9", 182.740, 175.000],
   ["M9", 177.880, 175.000],
+  ["M9", 172.480, 175.000],
   ["M9", 167.440, 175.000],
+  ["M9", 280.480, 175.000],
   ["M9", 275.080, 175.000],
+  ["M9", 269.680, 175.000],
+  ["M9", 32.080, 225.000],
   ["M9", 26.680, 225.000],
+  ["M9", 21.280, 225.000],
+  ["M9", 129.280, 225.000],
   ["M9", 123.880, 225.000],
+  ["M9", 118.480, 225.000],
   ["M9", 231.880, 225.000],
+  ["M9", 226.480, 225.000],
   ["M9", 221.080, 225.000],
+  ["M9", 323.680, 225.000],
   ["M9", 318.280, 225.000],
   ["M9", 80.680, 275.000],
+  ["M9", 75.280, 275.000],
   ["M9", 69.880, 275.000],
+  ["M9", 182.740, 275.000],
   ["M9", 177.880, 275.000],
+  ["M9", 172.480, 275.000],
   ["M9", 167.440, 275.000],
+  ["M9", 280.480, 275.000],
   ["M9", 275.080, 275.000],
+  ["M9", 269.680, 275.000],
 ]
 sources.VSS = [
   ["M9", 78.680, 25.000],
+  ["M9", 73.280, 25.000],
   ["M9", 67.880, 25.000],
+  ["M9", 181.280, 25.000],
   ["M9", 175.880, 25.000],
+  ["M9", 170.480, 25.000],
+  ["M9", 278.480, 25.000],
   ["M9", 273.080, 25.000],
+  ["M9", 267.740, 25.000],
+  ["M9", 30.080, 75.000],
   ["M9", 24.680, 75.000],
+  ["M9", 19.280, 75.000],
   ["M9", 132.440, 75.000],
+  ["M9", 127.280, 75.000],
   ["M9", 121.880, 75.000],
+  ["M9", 117.140, 75.000],
   ["M9", 229.880, 75.000],
+  ["M9", 224.480, 75.000],
   ["M9", 219.080, 75.000],
   ["M9", 327.080, 75.000],
+  ["M9", 321.680, 75.000],
   ["M9", 317.040, 75.000],
   ["M9", 78.680, 125.000],
+  ["M9", 73.280, 125.000],
   ["M9", 67.880, 125.000],
+  ["M9", 181.280, 125.000],
   ["M9", 175.880, 125.000],
+  ["M9", 170.480, 125.000],
+  ["M9", 278.480, 125.000],
   ["M9", 273.080, 125.000],
+  ["M9", 267.740, 125.000],
+  ["M9", 30.080, 175.000],
   ["M9", 24.680, 175.000],
+  ["M9", 19.280, 175.000],
   ["M9", 132.440, 175.000],
+  ["M9", 127.280, 175.000],
   ["M9", 121.880, 175.000],
+  ["M9", 117.140, 175.000],
   ["M9", 229.880, 175.000],
+  ["M9", 224.480, 175.000],
   ["M9", 219.080, 175.000],
   ["M9", 327.080, 175.000],
+  ["M9", 321.680, 175.000],
   ["M9", 317.040, 175.000],
   ["M9", 78.680, 225.000],
+  ["M9", 73.280, 225.000],
   ["M9", 67.880, 225.000],
+  ["M9", 181.280, 225.000],
   ["M9", 175.880, 225.000],
+  ["M9", 170.480, 225.000],
+  ["M9", 278.480, 225.000],
   ["M9", 273.080, 225.000],
+  ["M9", 267.740, 225.000],
+  ["M9", 30.080, 275.000],
   ["M9", 24.680, 275.000],
+  ["M9", 19.280, 275.000],
   ["M9", 132.440, 275.000],
+  ["M9", 127.280, 275.000],
   ["M9", 121.880, 275.000],
+  ["M9", 117.140, 275.000],
   ["M9", 229.880, 275.000],
+  ["M9", 224.480, 275.000],
   ["M9", 219.080, 275.000],
   ["M9", 327.080, 275.000],
+  ["M9", 321.680, 275.000],
   ["M9", 317.040, 275.000],
 ]

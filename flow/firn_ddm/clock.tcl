@@ -98,7 +98,8 @@ lassign [group_arrivals $inner_latency] top_arrival partition_arrival
 puts [format "CTS: mean clock arrival %.1f ps at the top's registers, %.1f ps at the partitions' flops (%.1f ps inside)" \
   $top_arrival $partition_arrival $inner_latency]
 set inserted 0
-while {$partition_arrival - $top_arrival > $balance_tolerance_ps && $inserted < $balance_buffer_limit} {
+while {$partition_arrival - $balance_offset_ps - $top_arrival > $balance_tolerance_ps
+    && $inserted < $balance_buffer_limit} {
   incr inserted
   insert_buffer -net [get_nets core_clk] -buffer_cell $balance_buffer -location $mux_location \
     -buffer_name clkbalance_$inserted -net_name clknet_balance_$inserted

@@ -18,9 +18,10 @@ set core_margin 1.08
 set macro_halo 1.5
 # Leave room west of the sign SRAMs for the buffers of the east partitions' last pins
 set sign_pin_clearance 6.0
-# Keep cells 2 um off the partitions, where the spine's M5 straps stop for pin access. Rows in that band
-# were fed only along their M2 rails, and a scratch IR run put 5.7% of drop there.
-set partition_halo 2.0
+# Keep cells 2.5 um off the partitions. The spine's M5 straps stop 2 um short of them for pin access, and
+# a row that starts right at a strap's end gets no via on its outer rail. With 2.0 um that rail was fed
+# only from the spine's west end, and run T6 read 12.2% of drop at its east end.
+set partition_halo 2.5
 set top_routing_layer M7
 set top_supply_layer M9
 set partition_rows {north {u_partition0 u_partition1} south {u_partition2 u_partition3}}
@@ -52,7 +53,10 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffers 3
 set branch_pin_gap 3.0
 set balance_buffer BUFx4_ASAP7_75t_L
-set balance_tolerance_ps 10
+set balance_tolerance_ps 13
+# Aim the top's registers this far ahead of the partitions' flops by the placement estimate. In run T6
+# the estimate put the top's registers about 31 ps early and the partitions' pins about 46 ps late.
+set balance_offset_ps 77
 set balance_buffer_limit 16
 
 # Routing

@@ -15,8 +15,9 @@ You run every stage through make. A stage is redone only when the content of one
 | `make LEVEL-place` | repair, detailed placement and the placement reports |
 | `make abstract` | the partition's LEF and Liberty views from its placed database |
 | `make dematch_partition-cts` | the partition's clock tree, with setup and hold repair |
-| `make dematch_partition-route` | the partition's global and detailed routing |
-| `make dematch_partition-final` | fill, final database, GDS and extracted timing of the partition |
+| `make LEVEL-route` | global and detailed routing |
+| `make LEVEL-eco` | extraction of the routed database, hold and slew repair on it, and routing of the changes |
+| `make LEVEL-final` | fill, final database, GDS and extracted timing |
 | `make LEVEL-check` | the floorplan and scan check on the level's newest database |
 | `make check-demo` | the same check on a spoiled copy of the partition, which must fail |
 | `make sign-access` | router access and supply vias of the sign SRAMs, with a picture of their pin edge |
@@ -31,11 +32,12 @@ You run every stage through make. A stage is redone only when the content of one
 | global placement | `flow/global.tcl`, `flow/scan_stitch.tcl` | `3_1_global.odb`, `scan_chains.txt` |
 | placement | `flow/place.tcl`, `flow/report.tcl` | `3_place.odb`, `3_place.v`, `reports/place_*.txt` |
 | abstract | `flow/abstract.tcl` | `dematch_partition.lef`, `dematch_partition_{SS,TT,FF}.lib` |
-| clock tree (partition) | `flow/cts.tcl` | `4_cts.odb`, `reports/cts_*.txt` |
-| routing (partition) | `flow/route.tcl` | `5_1_global.odb`, `5_route.odb`, `reports/route_*` |
-| final (partition) | `flow/final.tcl` | `6_final.{odb,def,v,gds,spef}`, `reports/final_*.txt` |
+| clock tree | `flow/cts.tcl`, `flow/LEVEL/clock.tcl` | `4_cts.odb`, `reports/cts_*.txt` |
+| routing | `flow/route.tcl` | `5_1_global.odb`, `5_route.odb`, `reports/route_*` |
+| ECO | `flow/extract.tcl`, `flow/eco.tcl` | `5_route.spef`, `5_eco.odb`, `reports/eco_*` |
+| final | `flow/final.tcl` | `6_final.{odb,def,v,gds,spef}`, `reports/final_*.txt` |
 
-`flow/eco.tcl` is the starting point of repair rounds and has no make target yet. Logs go to `build/LEVEL/logs/`.
+Logs go to `build/LEVEL/logs/`.
 
 Settings live in `flow/LEVEL/config.tcl`, grouped by stage. `flow/platform.tcl` names the kit's files and `flow/setup.tcl` reads them.
 
@@ -113,7 +115,7 @@ You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square
 | `test_*`, `scan_*`, `bist_*` | south | the channel between `u_partition2` and `u_partition3` |
 | `clk`, `rst_n` | north | the channel between `u_partition0` and `u_partition1` |
 
-Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 10.8 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
+Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 5.4 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
 
 `make sign-access` runs the router's pin access on the SRAMs and their surroundings in the top floorplan, counts the supply vias on each SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`. It must report 139 of 139 signal pins reached for each SRAM.
 
@@ -154,15 +156,21 @@ The script then places its own buffers:
 |---|---|
 | `clk`, from the port down the north channel | three `BUFx12f`, evenly spaced |
 | each multiplexer output to a partition's `clk` pin | one `BUFx12f` at the multiplexer, one 3 um from the pin |
-| `core_clk`, at its root | `BUFx4` balance buffers, one at a time, until the top's registers are clocked no more than 10 ps before the partitions' flops on average |
+| `core_clk`, at its root | `BUFx4` balance buffers, one at a time, until the top's registers are clocked no more than 90 ps before the partitions' flops on average, by the placement estimate |
 
-The partitions' own latency is read from `build/dematch_partition/reports/final_latency_SS.txt`, which the partition's final stage writes (181 to 256 ps in run R3).
+The partitions' own latency is read from `build/dematch_partition/reports/final_latency_SS.txt`, which the partition's final stage writes (181 to 256 ps in run R3). The 90 ps come from run T6, where the balance stopped at equal estimates. Extracted, its top registers were clocked 469 to 540 ps and the partitions' flops 385 to 457 ps at SS, because the estimate had put the top's registers about 31 ps early and the partitions' pins about 46 ps late. The loop now aims 77 ps below the partitions' estimate and stops within half a buffer (13 ps) of that aim.
 
 The top's flow SDC leaves hold from `scan_en` and `test_mode` unchecked. Timed from the `clk` edge against the tree, the check asked for 3,582 hold buffers on the scan enable tree and stopped the stage (RSZ-0060).
 
 ### Routing
 
 Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed above the block's M6 supply pins. Every layer loses 30% of its global-route capacity to leave room for the detailed router. After global routing, the stage repairs slew, setup and hold again with global-route parasitics, legalizes and reroutes the changed nets. The setup repair there keeps every buffer, so that the hold buffers from the clock tree stage stay in place. Sign-off wants a buffer behind every input port, so any input port that still drives logic directly gets a `BUFx2` before legalization. The stage writes `5_1_global.odb` before detailed routing starts, so that you can judge a change at global route. The detailed router runs at most 64 iterations and writes its markers to `reports/route_drc.rpt`.
+
+### ECO stage
+
+The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco.tcl` then reads the same database with that extraction at SS and FF. Every hold endpoint under 8 ps of slack gets one `BUFx2` at its pin in each round, for up to four rounds, as long as its setup slack is at least 30 ps. `repair_design` then mends slew and capacitance. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally. The stage writes `5_eco.odb`, which the final stage reads.
+
+The stage pads the endpoints itself rather than with `repair_timing -hold`, because `insert_buffer` after `repair_timing` in one session stopped OpenROAD with signal 11. The slack that the stage prints after the repair uses placement estimates on the changed nets, and reads worse than the final extraction (-31.0 ps of setup against +3.0 ps on the partition of run R4).
 
 ### Final stage
 

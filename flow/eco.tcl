@@ -53,6 +53,8 @@ foreach inst [$block getInsts] {
 set hold_margin 8
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup_floor 30
+set pad_row_offset 1.35
+set core_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $pad_row_offset}]
 global_route -start_incremental
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
@@ -82,9 +84,15 @@ for {set round 1} {$round <= 4} {incr round} {
       set x [$box xMin]
       set y [$box yMin]
     }
+    # Put the pad five rows off the endpoint. Legalized right beside a flop's
+    # SI pin, four pads of run T7 left shorts that the router could not clear.
+    set pad_y [expr {[ord::dbu_to_microns $y] + $pad_row_offset}]
+    if {$pad_y > $core_top} {
+      set pad_y [expr {[ord::dbu_to_microns $y] - $pad_row_offset}]
+    }
     incr padded
     insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -location [list [ord::dbu_to_microns $x] $pad_y] \
       -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
   }
   puts "ECO: round $round padded $padded endpoints"
@@ -183,5 +191,73 @@ puts "ECO: [dict size $changed_cells] cells added or resized, $rerouted nets to 
 
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $out/reports/eco_congestion.rpt
-detailed_route -output_drc $out/reports/eco_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+
+# Route in detail. The router can stop on a pin of an untouched net that has
+# lost its access point (DRT-1231), or end with a few shorts beside a new
+# cell. Take the wires of those nets off and run it again.
+set drc_report $out/reports/eco_drc.rpt
+set last_nets {}
+for {set attempt 1} {$attempt <= 4} {incr attempt} {
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  set nets {}
+  if {$failed} {
+    if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      error "ECO: detailed routing failed: $message"
+    }
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    lappend nets [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    puts "ECO: $pin_name has no access point"
+  } elseif {[file exists $drc_report]} {
+    # Free the marker's nets and every signal net of the cells within 2 um of
+    # it, since routing the marker's own nets again gave the same shorts
+    set report [open $drc_report]
+    set text [read $report]
+    close $report
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+      set net [$block findNet $name]
+      if {$net ne "NULL"} {
+        lappend nets $net
+      }
+    }
+    set margin [ord::microns_to_dbu 2]
+    foreach {match x0 y0 x1 y1} [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} $text] {
+      set left [expr {[ord::microns_to_dbu $x0] - $margin}]
+      set bottom [expr {[ord::microns_to_dbu $y0] - $margin}]
+      set right [expr {[ord::microns_to_dbu $x1] + $margin}]
+      set top [expr {[ord::microns_to_dbu $y1] + $margin}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] > $right || [$box xMax] < $left || [$box yMin] > $top || [$box yMax] < $bottom
+            || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            lappend nets $net
+          }
+        }
+      }
+    }
+  }
+  if {!$failed && [llength $nets] == 0} {
+    break
+  }
+  set nets [lsort -unique $nets]
+  if {$attempt == 4 || (!$failed && $nets eq $last_nets)} {
+    puts "ECO: routing markers left after $attempt attempts, see $drc_report"
+    break
+  }
+  set last_nets $nets
+  foreach net $nets {
+    puts "ECO: routing [$net getName] again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 write_db $out/5_eco.odb

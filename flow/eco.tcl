@@ -203,6 +203,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $detailed_route_iterations -verbose 1} message]
   set route_log [utl::teeStringEnd]
   set nets {}
+  set shifted {}
   if {$failed} {
     if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error "ECO: detailed routing failed: $message"
@@ -212,8 +213,9 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     lappend nets [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
     puts "ECO: $pin_name has no access point"
   } elseif {[file exists $drc_report]} {
-    # Free the marker's nets and every signal net of the cells within 2 um of
-    # it, since routing the marker's own nets again gave the same shorts
+    # Free the marker's nets and every signal net that has a cell or a route
+    # guide within 2 um of it, since routing the marker's own nets again gave
+    # the same shorts
     set report [open $drc_report]
     set text [read $report]
     close $report
@@ -229,11 +231,26 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
       set bottom [expr {[ord::microns_to_dbu $y0] - $margin}]
       set right [expr {[ord::microns_to_dbu $x1] + $margin}]
       set top [expr {[ord::microns_to_dbu $y1] + $margin}]
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach guide [$net getGuides] {
+          set box [$guide getBox]
+          if {[$box xMin] <= $right && [$box xMax] >= $left && [$box yMin] <= $top && [$box yMax] >= $bottom} {
+            lappend nets $net
+            break
+          }
+        }
+      }
       foreach inst [$block getInsts] {
         set box [$inst getBBox]
         if {[$box xMin] > $right || [$box xMax] < $left || [$box yMin] > $top || [$box yMax] < $bottom
             || [[$inst getMaster] isBlock]} {
           continue
+        }
+        if {[string match eco_* [$inst getName]]} {
+          lappend shifted $inst
         }
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
@@ -253,11 +270,43 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
     break
   }
   set last_nets $nets
-  foreach net $nets {
+  global_route -start_incremental
+
+  # Move the new cells beside a marker ten rows away and legalize them alone
+  set shifted [lsort -unique $shifted]
+  if {[llength $shifted] > 0} {
+    set step [ord::microns_to_dbu 2.7]
+    set core [$block getCoreArea]
+    foreach inst $shifted {
+      lassign [$inst getLocation] x y
+      set y [expr {$y + $step < [$core yMax] - $step ? $y + $step : $y - $step}]
+      $inst setLocation $x $y
+      puts "ECO: moving [$inst getName] beside a marker"
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $shifted $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+  }
+
+  foreach net [lsort -unique $nets] {
     puts "ECO: routing [$net getName] again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  global_route -end_incremental
 }
 write_db $out/5_eco.odb

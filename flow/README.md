@@ -115,7 +115,7 @@ You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square
 | `test_*`, `scan_*`, `bist_*` | south | the channel between `u_partition2` and `u_partition3` |
 | `clk`, `rst_n` | north | the channel between `u_partition0` and `u_partition1` |
 
-Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 5.4 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away.
+Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 5.4 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away. Cells keep 2.5 um off the partitions, so that the outer rails of the spine's first and last rows still cross those straps. With 2.0 um those rails began exactly at the straps' ends, got no via, and run T6 read 12.19% of drop at their east end.
 
 `make sign-access` runs the router's pin access on the SRAMs and their surroundings in the top floorplan, counts the supply vias on each SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`. It must report 139 of 139 signal pins reached for each SRAM.
 

@@ -48,9 +48,13 @@ foreach inst [$block getInsts] {
 
 # Pad each hold endpoint under the margin with one buffer at its pin in a
 # round, where setup has room for it. The margin covers the difference
-# between this extraction and sign-off's. repair_timing -hold is left out,
-# because a later insert_buffer in the same session stops with signal 11.
-set hold_margin 8
+# between this extraction and sign-off's. The top keeps more, because its
+# shift clocks are divided on the ring, and with both corners loaded the FF
+# view takes the slow latency up to the divider: on the shift-mode path of
+# run T8 this stage read +8.2 ps where sign-off read -4.5 ps. repair_timing
+# -hold is left out, because a later insert_buffer in the same session stops
+# with signal 11.
+set hold_margin [expr {$level eq "firn_ddm" ? 20 : 8}]
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup_floor 30
 set pad_row_offset 1.35

@@ -29,6 +29,52 @@ proc buffer_chain {net name points} {
   }
 }
 
+# Give the far sinks of each test_clk leaf a buffer of their own. The ring's
+# input synchronizers start by the test pins at the south edge and end at the
+# ring in the spine, and the tree builder put both ends on one leaf net, 110 um
+# long, whose clock-pin slew at TT reached 109 ps in run T8.
+set split_distance [ord::microns_to_dbu 40]
+set split 0
+foreach net [$block getNets] {
+  if {![string match clknet_*test_clk [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set sinks 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    incr sinks
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $split_distance} {
+      lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == $sinks} {
+    continue
+  }
+  incr split
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+  puts "CTS: [llength $far] of $sinks sinks of [$net getName] get their own buffer at $location"
+  insert_buffer -net [get_nets [$net getName]] -load_pins $far -buffer_cell $clock_buffer -location $location \
+    -buffer_name clksplit_$split -net_name clknet_split_$split
+}
+
 # Buffer the trunk from the clk port down the north channel to the group multiplexers
 set mux_box [[$block findInst u_test_clocking.u_group_mux0.u_mux] getBBox]
 set mux_location [list [ord::dbu_to_microns [expr {([$mux_box xMin] + [$mux_box xMax]) / 2}]] \

@@ -16,7 +16,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+# Keep each M5 to M8 stack to two rows of cuts. Across the full 1.6 um of an M8
+# strap, its M6 and M7 pads broke the 640 nm limit on M6's vertical width
+# (M6.W.2) at every crossing of run T6.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Join the partitions' M6 pins to the mesh through M7 straps. Stop the spine's M5 straps 2 um short of
@@ -34,4 +37,4 @@ define_pdn_grid -name signs -macro -cells fakeram_256x64 -grid_over_boundary -vo
   -halo {2 2 2 2}
 add_pdn_stripe -grid signs -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 3.4 -number_of_straps 7
 add_pdn_connect -grid signs -layers {M4 M5}
-add_pdn_connect -grid signs -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid signs -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 2

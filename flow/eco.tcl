@@ -48,13 +48,15 @@ foreach inst [$block getInsts] {
 
 # Pad each hold endpoint under the margin with one buffer at its pin in a
 # round, where setup has room for it. The margin covers the difference
-# between this extraction and sign-off's. The top keeps more, because its
-# shift clocks are divided on the ring, and with both corners loaded the FF
-# view takes the slow latency up to the divider: on the shift-mode path of
-# run T8 this stage read +8.2 ps where sign-off read -4.5 ps. repair_timing
-# -hold is left out, because a later insert_buffer in the same session stops
-# with signal 11.
-set hold_margin [expr {$level eq "firn_ddm" ? 20 : 8}]
+# between this extraction and sign-off's. At the top, a partition pin that a
+# shift clock captures keeps 20 ps, because the shift clocks are divided on
+# the ring, and with both corners loaded the FF view takes the slow latency
+# up to the divider. On such a path of run T8 this stage read +8.2 ps where
+# sign-off read -4.5 ps, and a 20 ps margin on every endpoint padded 1,513.
+# repair_timing -hold is left out, because a later insert_buffer in the same
+# session stops with signal 11.
+set hold_margin 8
+set shift_hold_margin [expr {$level eq "firn_ddm" ? 20 : 8}]
 set pad_cell BUFx2_ASAP7_75t_R
 set pad_setup_floor 30
 set pad_row_offset 1.35
@@ -63,9 +65,17 @@ global_route -start_incremental
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
   foreach corner {SS FF} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $shift_hold_margin \
         -group_path_count 500 -endpoint_path_count 1] {
-      lappend pins [$path_end pin]
+      set margin $hold_margin
+      set iterm [sta::sta_to_db_pin [$path_end pin]]
+      if {[string match shift_clk* [get_name [$path_end target_clk]]] && $iterm ne "NULL"
+          && [[[$iterm getInst] getMaster] isBlock]} {
+        set margin $shift_hold_margin
+      }
+      if {[sta::time_sta_ui [$path_end slack]] < $margin} {
+        lappend pins [$path_end pin]
+      }
     }
   }
   set padded 0

@@ -115,7 +115,7 @@ You must not turn the sign SRAMs by a right angle. Each pin is a small M4 square
 | `test_*`, `scan_*`, `bist_*` | south | the channel between `u_partition2` and `u_partition3` |
 | `clk`, `rst_n` | north | the channel between `u_partition0` and `u_partition1` |
 
-Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 5.4 um pitch). M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away. Cells keep 2.5 um off the partitions, so that the outer rails of the spine's first and last rows still cross those straps. With 2.0 um those rails began exactly at the straps' ends, got no via, and run T6 read 12.19% of drop at their east end.
+Signals route on M2 to M7. Power is meshed on M8 and M9 (1.6 um straps at a 5.4 um pitch). Each M5-to-M8 via stack keeps to two rows of cuts, because a stack across the whole M8 strap leaves M6 pads taller than M6's 640 nm limit. M5 straps feed the rails of the spine and channels, and M7 straps over the partitions join their M6 pins. Over each sign SRAM, seven pairs of M5 straps cross its flat M4 supply pins and drop from the M8 mesh. The straps start 3.4 um east of the SRAM's west pin edge. The spine's own M5 straps stop 2 um short of every macro, because a strap or via stack closer than that takes the pins' access away. Cells keep 2.5 um off the partitions, so that the outer rails of the spine's first and last rows still cross those straps. With 2.0 um those rails began exactly at the straps' ends, got no via, and run T6 read 12.19% of drop at their east end.
 
 `make sign-access` runs the router's pin access on the SRAMs and their surroundings in the top floorplan, counts the supply vias on each SRAM's M4 pins and draws the pin edge of the west SRAM into `build/firn_ddm/sign_sram_access.png`. It must report 139 of 139 signal pins reached for each SRAM.
 
@@ -158,6 +158,8 @@ The script then places its own buffers:
 | each multiplexer output to a partition's `clk` pin | one `BUFx12f` at the multiplexer, one 3 um from the pin |
 | `core_clk`, at its root | `BUFx4` balance buffers, one at a time, until the top's registers are clocked no more than 90 ps before the partitions' flops on average, by the placement estimate |
 
+After the tree is built, any sink of a `test_clk` leaf more than 40 um from its buffer moves to a new `BUFx12f` at the far sinks' center. The ring's input synchronizers start by the test pins at the south edge and end at the ring in the spine, and one leaf across that span reached 109 ps of clock-pin slew at TT.
+
 The partitions' own latency is read from `build/dematch_partition/reports/final_latency_SS.txt`, which the partition's final stage writes (181 to 256 ps in run R3). The 90 ps come from run T6, where the balance stopped at equal estimates. Extracted, its top registers were clocked 469 to 540 ps and the partitions' flops 385 to 457 ps at SS, because the estimate had put the top's registers about 31 ps early and the partitions' pins about 46 ps late. The loop now aims 77 ps below the partitions' estimate and stops within half a buffer (13 ps) of that aim.
 
 The top's flow SDC leaves hold from `scan_en` and `test_mode` unchecked. Timed from the `clk` edge against the tree, the check asked for 3,582 hold buffers on the scan enable tree and stopped the stage (RSZ-0060).
@@ -169,6 +171,10 @@ Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed a
 ### ECO stage
 
 The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco.tcl` then reads the same database with that extraction at SS and FF. Every hold endpoint under 8 ps of slack gets one `BUFx2` at its pin in each round, for up to four rounds, as long as its setup slack is at least 30 ps. `repair_design` then mends slew and capacitance. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally. The stage writes `5_eco.odb`, which the final stage reads.
+
+The top pads to 20 ps rather than 8 ps. Its shift clocks are divided on the ring, and with both corners in one session the FF view takes the slow latency up to the divider, so the stage reads shift-mode hold there as better than sign-off does (+8.2 ps against -4.5 ps on one path of run T8).
+
+Detailed routing of the changes can stop on a pin of an untouched net that has lost its access point (DRT-1231), or end with a few shorts beside a new cell. The stage then takes the wires off the nets of the failing pin, or off every net with a cell or a route guide within 2 um of each marker, moves any of its own cells there by ten rows, and routes again, up to four times. Routing a marker's own nets again had given the same shorts.
 
 The stage pads the endpoints itself rather than with `repair_timing -hold`, because `insert_buffer` after `repair_timing` in one session stopped OpenROAD with signal 11. The slack that the stage prints after the repair uses placement estimates on the changed nets, and reads worse than the final extraction (-31.0 ps of setup against +3.0 ps on the partition of run R4).
 

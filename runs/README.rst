@@ -164,8 +164,63 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 13,866 cells, 2,058 um2
      - ``top_route.rst``
+   * - R5
+     - f488a55
+     - dematch_partition
+     - ECO stage, stopped
+     - +1.5 (flow)
+     - 0
+     - +1.2 ps (FF, flow)
+     - 0
+     - 
+     - 54,287 cells
+     - ``closure.rst``
+   * - T7
+     - 1997ce7
+     - firn_ddm
+     - final, GDS, sign-off timing and ir (partition R4)
+     - +45.9
+     - 0
+     - +5.2 ps (shift, FF)
+     - 0
+     - 5 (after the ECO)
+     - 12,847 cells
+     - ``closure.rst``
+   * - R6
+     - d5faa5b
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS
+     - +101.9
+     - 0
+     - +7.3 ps (FF)
+     - 0
+     - 0
+     - 53,945 cells, 8,058 um2
+     - ``closure.rst``
+   * - T8
+     - cdc9e64
+     - firn_ddm
+     - final, GDS, sign-off without DRC (partition R6)
+     - +34.2
+     - 0
+     - -4.5 ps (shift, FF)
+     - 0
+     - 0
+     - 12,922 cells, 1,795 um2
+     - ``closure.rst``
+   * - T9
+     - 567a583
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R6), FAIL on one hold path
+     - +32.4
+     - 0
+     - -16.9 ps (shift, FF)
+     - 0
+     - 0
+     - 12,920 cells, 1,795 um2
+     - ``closure.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` are written from the placed databases of runs
-P3 and T3 by ``make pictures`` (``scripts/layout_picture.py``).
+R6 and T9 by ``make pictures`` (``scripts/layout_picture.py``).
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

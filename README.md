@@ -4,7 +4,7 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Placed top level: four partitions around the spine](runs/firn_ddm_place_small.png)
 
-The slice is built at full size at both levels and routed to GDS. The partition passes every sign-off check but hold on two scan input ports (-3.6 ps at FF). The top, routed against the partition's views, passes sign-off's placement, grid, routing, power, logic and clock checks, and misses on scan-port timing, eight slew limits and the static IR drop beside the sign SRAMs. Neither level is signed off.
+The slice is built at full size at both levels and routed to GDS. The partition is signed off: its whole sign-off run (R6) ends in SIGNOFF PASS. The top (T9) passes every sign-off check but one hold path in shift mode, from `scan_in[34]` into a partition (-16.9 ps at FF), which flat timing meets. The slice is therefore not signed off. The project's own checks pass on both levels.
 
 ## Targets
 
@@ -14,26 +14,36 @@ Figures name the run in `runs/README.rst` and the commit it was made at. Timing 
 |---|---|---|---|
 | Throughput | 16 amplitudes per cycle | 16.000 | bench `test=workload`, ce93cb6 |
 | Latency | fixed, at most 600 cycles | 550 on every record (goal `bench_latency_cycles`) | bench `test=workload`, ce93cb6 |
-| Partition setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +14.4 ps, hold -3.6 ps at FF on `scan_in[1]` (miss) | R4, 960ad22 |
-| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 23 ps (sign-off), 14 ps | R4, 960ad22 |
-| Partition static IR drop | 0.4% of the slice's 3% | 0.34% VDD | R4, 960ad22 |
-| Partition DRC, LVS, equivalence, RTL match, crossings, gate simulation | pass | pass | R4, 960ad22 |
-| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R4, 960ad22 |
-| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.8% | R4, 960ad22 |
-| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T6, 22adb50 |
-| Top setup and hold, routed, every mode | 0 ps or better | setup -19.1 ps (func, partition scan inputs), hold -77.6 ps (shift, `scan_in[34]`), -6.0 ps (BIST start) (misses) | T6, 22adb50 |
-| Top routing | no overflow, no DRC marker, M1 to M7, M8 and M9 for power | 0 overflow, 0 markers | T6, 22adb50 |
-| Top static IR drop | 2% of the slice's 3% | 12.19% VDD beside the sign SRAMs (miss) | T6, 22adb50 |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,485 a partition and 13,866 at the top, routed, 231,806 in all | R4, 960ad22; T6, 22adb50 |
-| SLVT share | at most 28% at each level | 0.03% partition, 0.68% top | R4, 960ad22; T6, 22adb50 |
-| Scan chains | at most 400 flops | 24 a partition, longest 374; the scan shift simulation passes on every chain | R4, 960ad22 |
-| Mutants | 26 of 30, 14 of 20 in control | top 26 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, ce93cb6 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, ce93cb6 |
-| Shift group separation at the flops, SS and FF | at least 1.6 ns | 1.728 ns (SS), 1.825 ns (FF) | T6, 22adb50 |
-| Skew across the hierarchy | 100 ps | 155.5 ps at SS, 111.0 ps at FF (miss); 39.5 ps inside a partition | T6, 22adb50 |
-| Flat timing across the hierarchy | met at SS and FF, every mode | setup met, hold -40.9 ps at SS on top scan ports (miss) | T6, 22adb50 |
+| Partition setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +101.9 ps, hold +7.3 ps | R6, d5faa5b |
+| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 25 ps (sign-off), 15 ps | R6, d5faa5b |
+| Partition static IR drop, and in shift mode | 0.4% of the slice's 3% | 0.34% VDD (sign-off); 0.14% in shift mode (own script) | R6, d5faa5b |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, recorded in `runs/signoff.csv` | R6, d5faa5b |
+| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R6, d5faa5b |
+| Partition outline | up to 1.3:1 at 54% | 149.9 x 117.2 um, 1.28:1, 51.4% | R6, d5faa5b |
+| Top outline | about 1.2:1, channels at most 10 um | 328.3 x 283.5 um, 1.16:1, 9.5 um channels, 45 um spine | T9, 567a583 |
+| Top setup and hold, routed, every mode, SS, TT and FF | 0 ps or better | setup +32.4 ps; hold met but on one path, -16.9 ps at FF in shift mode (`scan_in[34]` to `u_partition1/scan_in[0]`, miss) | T9, 567a583 |
+| Top sign-off, every check | SIGNOFF PASS | every check passes but `slack` (the path above) | T9, 567a583 |
+| Top routing | no overflow, no DRC marker, M1 to M7, M8 and M9 for power | 0 overflow, 0 markers | T9, 567a583 |
+| Top static IR drop, and in shift mode | 2% of the slice's 3% | 1.63% VDD (sign-off); 0.70% in shift mode, 0.84% across the slice (own script) | T9, 567a583 |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 53,945 a partition and 12,920 at the top, routed, 228,700 in all | R6, d5faa5b; T9, 567a583 |
+| SLVT share | at most 28% at each level | 0.03% partition, 0.06% top | R6, d5faa5b; T9, 567a583 |
+| Scan chains | at most 400 flops | 24 a partition, 10 at the top, longest 374; the scan shift simulation passes on all 106 chains of the slice | R6, d5faa5b; T9, 567a583 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, R6 and T9 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, R6 and T9 |
+| BIST in gate simulation on the final netlists | pass | pass (sign-off `gatesim`, both levels) | R6, d5faa5b; T9, 567a583 |
+| Shift group separation at the flops, SS and FF | at least 1.6 ns | 1.858 ns (SS), 1.903 ns (FF) | T9, 567a583 |
+| Skew across the hierarchy | 100 ps | 86.7 ps at SS, 61.6 ps at FF; 39.5 ps inside a partition | T9, 567a583 |
+| Flat timing across the hierarchy | met at SS and FF, every mode | met; worst hold +1.3 ps (func, FF), worst setup +14.1 ps (func, SS) | T9, 567a583 |
 
 What is open is listed, with its figure, in `signoff/pending`. The cell count is about twice the plan's estimate, for reasons given in `runs/first_synthesis.rst`, and within the sign-off's `size` bar. Turned R90 as planned, the sign SRAMs left the router no pin access, so they stand unturned in a 45 um spine (`runs/sign_sram_access.rst`).
+
+## RTL freeze
+
+The RTL is frozen at commit f488a55. Its last change held the partition's
+assertions until a reset of four cycles has acted, because the top's gate
+simulation starts every register at random and simulates the partitions as
+RTL. Any later RTL change needs a reason from a report, a review or a failing
+test, and is listed here with it. None has been made.
 
 ## Use
 

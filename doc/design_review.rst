@@ -7,8 +7,7 @@ area, timing and power budgets. A second reading of the plan added cases on
 the engine arithmetic, the shift clock ring and BIST. Every finding below
 that held was fixed in the plan and in the specification (``interface.rst``),
 and no requirement was eased. The last column names the test or run that
-covers the case. A name in italics is a check that is specified but not yet
-built; the status table at the end says which.
+covers the case. The status table at the end says where each check runs.
 
 Findings of the first review
 ----------------------------
@@ -33,7 +32,7 @@ Findings of the first review
        markers until a full delay of rows has been written since the reset.
      - Bench run ``test=reset_core`` (reset in mid-traffic, beat in the first
        cycles after it). Gate simulation from all-ones and random starts
-       (sign-off ``gatesim``). *Four-state Icarus run after reset.* Bench run
+       (sign-off ``gatesim``). Four-state Icarus run after reset. Bench run
        ``test=bist`` (traffic after a BIST run).
    * - R2
      - serious
@@ -74,8 +73,8 @@ Findings of the first review
      - The ring runs on its own signal ``test_shift``, finishes the rotation
        in progress and parks with every phase low before ``scan_en`` may
        change (see S2).
-     - Ring check ``tests/shift_ring.sh`` in CI. *Scan shift simulation that
-       shifts, captures and shifts again through every chain.*
+     - Ring check ``tests/shift_ring.sh`` in CI. Scan shift simulation that
+       shifts, captures and shifts again through every chain.
    * - R6
      - serious
      - A one-hot ring gives 2 ns pulses, and 4 ns pulses made by combining two
@@ -83,7 +82,7 @@ Findings of the first review
      - A five-bit ring in which each phase is one register bit, with the
        generated clock defined on a buffer after the bit.
      - Ring check ``tests/shift_ring.sh`` in CI. Shift-mode SDC read by sign-off
-       ``sdc`` and ``clocks``. *Scan shift simulation.*
+       ``sdc`` and ``clocks``. Scan shift simulation.
    * - R7
      - serious
      - A bay at the east end for the sign SRAMs put the east partitions 25 um
@@ -113,7 +112,7 @@ Findings of the first review
        power. Bumps on a 50 um grid, VDD and VSS alternating, fed over each
        pad's footprint on a dense M8 and M9 mesh lined up with the
        partitions' pins.
-     - Sign-off ``ir`` at both levels. *Shift-mode IR run of the project.*
+     - Sign-off ``ir`` at both levels. Shift-mode IR run of the project.
 
 Findings of the second reading
 ------------------------------
@@ -150,7 +149,7 @@ Findings of the second reading
        whether to start another rotation, completes every pulse and parks.
        ``scan_en`` changes only afterwards.
      - Ring check ``tests/shift_ring.sh`` in CI (equal edge counts, 4 ns
-       pulses, a stop never cuts a pulse). *Scan shift simulation.*
+       pulses, a stop never cuts a pulse). Scan shift simulation.
    * - S3
      - serious
      - The plan gave no starting range, and the full interval does not fit a
@@ -168,7 +167,7 @@ Findings of the second reading
        edges, then rotates, and stops by shifting in zeros at a rotation
        boundary.
      - Ring check ``tests/shift_ring.sh`` in CI, measured from the first
-       pulse. *Scan shift simulation.*
+       pulse. Scan shift simulation.
    * - S5
      - serious
      - BIST run after block 0 was dealt overwrote the queues and sign rows
@@ -259,12 +258,10 @@ Status of the named checks
      - ``scripts/`` in CI
    * - Scan shift simulation, four-state Icarus run
      - ``make scan-shift`` and ``make reset-check``, with failing
-       demonstrations; run on the routed partition, the placed top and the RTL
+       demonstrations; pass on both routed levels (runs R6 and T9) and the RTL
    * - Flat timing, skew, group separation, utilization, SLVT share,
        shift-mode IR run
      - ``make checks`` (``scripts/checks``, ``doc/checks.rst``), with failing
-       demonstrations; run on the routed partition, the top waits for its
-       routed layout
+       demonstrations; pass on both routed levels (runs R6 and T9)
    * - Sign-off ``gatesim``, ``ir``, ``sdc``, ``clocks``
-     - pass on the routed partition (run R3); the top waits for its routed
-       layout
+     - pass at both levels (runs R6 and T9)

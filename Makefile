@@ -22,30 +22,33 @@ all: place
 include tests/sim_checks.mk
 include scripts/checks.mk
 
-# Stage rules of one level. A stage reruns only when the content of its inputs changes.
+settings = $(foreach stage,$(2),flow/$(1)/settings/$(stage).tcl)
+
+# Stage rules of one level. A stage reruns only when the content of its inputs changes: the level's
+# common settings, its own settings in flow/LEVEL/settings and its scripts.
 define level_rules
 FLOW_$(1) := flow/platform.tcl flow/setup.tcl flow/$(1)/config.tcl
 SDC_$(1) := constraints/$(1).flow.sdc constraints/$(1).common.sdc
 
 build/$(1)/stamps/synth: FORCE
-	@scripts/stamp $$@ $$(RTL_$(1)) flow/synth.tcl flow/lcu_prefix.v $$(FLOW_$(1))
+	@scripts/stamp $$@ $$(RTL_$(1)) flow/synth.tcl flow/lcu_prefix.v flow/platform.tcl flow/$(1)/config.tcl $$(call settings,$(1),synth)
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/logs
 	LEVEL=$(1) RTL_DIRS="$$(RTL_$(1))" $$(YOSYS) -l build/$(1)/logs/1_synth.log -c flow/synth.tcl
 
 build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$(BLOCKS_$(1)) FORCE
 	@scripts/stamp $$@ build/$(1)/1_synth.v $$(BLOCKS_$(1)) flow/floorplan.tcl flow/scan_swap.tcl \
-	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOW_$(1))
+	  flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $$(FLOW_$(1)) $$(call settings,$(1),layers floorplan)
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/2_floorplan.log flow/floorplan.tcl
 
 build/$(1)/stamps/global: build/$(1)/2_floorplan.odb FORCE
-	@scripts/stamp $$@ build/$(1)/2_floorplan.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/global.tcl flow/scan_stitch.tcl $$(FLOW_$(1))
+	@scripts/stamp $$@ build/$(1)/2_floorplan.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/global.tcl flow/scan_stitch.tcl $$(FLOW_$(1)) $$(call settings,$(1),repair global)
 build/$(1)/3_1_global.odb: build/$(1)/stamps/global
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/3_1_global.log flow/global.tcl
 
 build/$(1)/stamps/place: build/$(1)/3_1_global.odb FORCE
-	@scripts/stamp $$@ build/$(1)/3_1_global.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/place.tcl flow/report.tcl $$(FLOW_$(1))
+	@scripts/stamp $$@ build/$(1)/3_1_global.odb $$(BLOCKS_$(1)) $$(SDC_$(1)) flow/place.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),repair)
 build/$(1)/3_place.odb: build/$(1)/stamps/place
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/3_place.log flow/place.tcl
 
@@ -68,24 +71,28 @@ check: $(foreach level,$(LEVELS),$(level)-check)
 # Clock tree, routing and final layout of one level
 define layout_rules
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	@scripts/stamp $$@ build/$(1)/3_place.odb $$(BLOCKS_$(1)) flow/cts.tcl flow/$(1)/clock.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+	@scripts/stamp $$@ build/$(1)/3_place.odb $$(BLOCKS_$(1)) flow/cts.tcl flow/$(1)/clock.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),repair cts) $$(SDC_$(1))
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/4_cts.log flow/cts.tcl
 
 build/$(1)/stamps/route: build/$(1)/4_cts.odb FORCE
-	@scripts/stamp $$@ build/$(1)/4_cts.odb $$(BLOCKS_$(1)) flow/route.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+	@scripts/stamp $$@ build/$(1)/4_cts.odb $$(BLOCKS_$(1)) flow/route.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),layers repair route) $$(SDC_$(1))
 build/$(1)/5_route.odb: build/$(1)/stamps/route
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_route.log flow/route.tcl
 
 # Extract the routed wires in a session of their own, then repair on them and route the changes
 build/$(1)/stamps/eco: build/$(1)/5_route.odb FORCE
-	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco_corner.tcl flow/eco.tcl \
+	  $$(FLOW_$(1)) $$(call settings,$(1),repair eco) $$(SDC_$(1))
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco
 	LEVEL=$(1) STAGE=5_route $$(OPENROAD) -log build/$(1)/logs/5_extract.log flow/extract.tcl
+	for corner in SS TT; do \
+	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/$(1)/logs/5_eco_$$$$corner.log flow/eco_corner.tcl || exit 1; \
+	done
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_eco.log flow/eco.tcl
 
 build/$(1)/stamps/final: build/$(1)/5_eco.odb FORCE
-	@scripts/stamp $$@ build/$(1)/5_eco.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(SDC_$(1))
+	@scripts/stamp $$@ build/$(1)/5_eco.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),final) $$(SDC_$(1))
 build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)/6_final.v &: build/$(1)/stamps/final
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/6_final.log flow/final.tcl
 

@@ -1,13 +1,25 @@
 # Clock tree stage
 
 source flow/setup.tcl
+load_settings repair cts
 
 # Read the slow and fast corners
 read_corners {SS FF}
 
 read_db $out/3_place.odb
 set_parasitics
-read_sdc $sdc_file
+
+# Build the tree from constraints that hold one clock on each clock pin. At
+# the partition the flow's shift_clk shares the clk port, and the tree
+# builder stops on a second clock on one pin (CTS-0114). Deleting that clock
+# and reading the constraints again left the session unable to time.
+if {$cts_tree_mode ne ""} {
+  set ::sdc_mode $cts_tree_mode
+  read_sdc constraints/$level.common.sdc
+} else {
+  read_sdc $sdc_file
+}
+set tree_clocks [lmap clock [all_clocks] {get_name $clock}]
 set_dont_use $dont_use_cells
 set_max_fanout $max_fanout [current_design]
 set block [ord::get_db_block]
@@ -28,13 +40,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "CTS: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
-
-# Drop the shift clocks while the tree is built. They reach the same
-# registers as clk, and the tree builder stops on a second clock on one pin
-# (CTS-0114). The constraints are read again below.
-foreach clock $cts_held_clocks {
-  delete_clock [get_clocks $clock]
-}
 
 # Build the tree
 source flow/$level/clock.tcl
@@ -100,10 +105,37 @@ dict for {name iterms} $sram_clock_pins_by_inst {
 # Legalize the tree buffers
 detailed_placement
 
+# Balance the level's trees where its clock script asks for it
+if {[llength [info procs balance_clock_tree]] > 0} {
+  balance_clock_tree
+}
+
 # Read the constraints again with the tree built, so that port budgets count from the real arrivals
 set ::clock_tree_built 1
 read_sdc $sdc_file
 estimate_parasitics -placement
+
+# Check that the clocks left off the tree time against no other clock, so
+# that no hold pad serves two clocks that never run together
+foreach clock [all_clocks] {
+  set held [get_name $clock]
+  if {$held in $tree_clocks} {
+    continue
+  }
+  foreach other $tree_clocks {
+    foreach {from to} [list $held $other $other $held] {
+      foreach delay {min max} {
+        sta::redirect_string_begin
+        report_checks -path_delay $delay -from [get_clocks $from] -to [get_clocks $to] -format end
+        set report [sta::redirect_string_end]
+        if {![string match "*No paths found*" $report]} {
+          error "CTS: $delay paths from $from to $to with the full constraints\n$report"
+        }
+      }
+    }
+    puts "CTS: no path between $held and $other"
+  }
+}
 
 # Repair setup at SS, then hold at every corner
 puts "CTS: repairing setup"

@@ -1,7 +1,11 @@
 # Repair on extracted wires
 
+# Hold is judged at FF in this session and at SS and TT from their own
+# sessions' findings, because a session with several corners gives the
+# divided shift clocks the slow latency at every corner.
 source flow/setup.tcl
-read_corners {SS FF}
+load_settings repair eco
+read_corner FF
 read_db $out/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
@@ -12,21 +16,28 @@ set_max_fanout $max_fanout [current_design]
 # makes get estimates, then annotate the routed nets with their extraction
 set_parasitics
 estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $out/5_route.spef
+read_spef $out/5_route.spef
+
+# Read the other corners' findings
+set eco_hold_pins [dict create]
+foreach corner $eco_corners {
+  if {$corner ne "FF"} {
+    source $out/eco_$corner.tcl
+  }
 }
 
-# Report the routed timing on extracted wires
-proc report_eco {stage} {
-  foreach corner {SS FF} {
-    set setup [[lindex [find_timing_paths -path_delay max -scenes $corner -sort_by_slack] 0] slack]
-    set hold [[lindex [find_timing_paths -path_delay min -scenes $corner -sort_by_slack] 0] slack]
-    puts [format "ECO %s %s: setup %.1f ps, hold %.1f ps" $stage $corner \
-      [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
-  }
-  report_check_types -max_slew -max_capacitance -violators
+proc worst_hold {} {
+  return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]]
 }
-report_eco routed
+puts [format "ECO routed FF: hold %.1f ps" [worst_hold]]
+
+# Find a pin or port by its full name
+proc find_endpoint {name} {
+  if {[string first / $name] >= 0} {
+    return [get_pins [string map {[ {\[} ] {\]}} $name]]
+  }
+  return [get_ports [string map {[ {\[} ] {\]}} $name]]
+}
 
 # Note each net's pins and each cell's master, to find what the repair changes
 set block [ord::get_db_block]
@@ -47,45 +58,29 @@ foreach inst [$block getInsts] {
 }
 
 # Pad each hold endpoint under the margin with one buffer at its pin in a
-# round, where setup has room for it. The margin covers the difference
-# between this extraction and sign-off's. At the top, a partition pin that a
-# shift clock captures keeps 20 ps, because the shift clocks are divided on
-# the ring, and with both corners loaded the FF view takes the slow latency
-# up to the divider. On such a path of run T8 this stage read +8.2 ps where
-# sign-off read -4.5 ps, and a 20 ps margin on every endpoint padded 1,513.
-# repair_timing -hold is left out, because a later insert_buffer in the same
-# session stops with signal 11.
-set hold_margin 8
-set shift_hold_margin [expr {$level eq "firn_ddm" ? 20 : 8}]
-set pad_cell BUFx2_ASAP7_75t_R
-set pad_setup_floor 30
-set pad_row_offset 1.35
-set core_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $pad_row_offset}]
+# round, where setup has room for it. The other corners' endpoints join the
+# first round. repair_timing -hold is left out, because a later
+# insert_buffer in the same session stops with signal 11.
+set core_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $eco_pad_row_offset}]
 global_route -start_incremental
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
-  foreach corner {SS FF} {
-    foreach path_end [find_timing_paths -path_delay min -scenes $corner -slack_max $shift_hold_margin \
-        -group_path_count 500 -endpoint_path_count 1] {
-      set margin $hold_margin
-      set iterm [sta::sta_to_db_pin [$path_end pin]]
-      if {[string match shift_clk* [get_name [$path_end target_clk]]] && $iterm ne "NULL"
-          && [[[$iterm getInst] getMaster] isBlock]} {
-        set margin $shift_hold_margin
-      }
-      if {[sta::time_sta_ui [$path_end slack]] < $margin} {
-        lappend pins [$path_end pin]
-      }
+  foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
+      -group_path_count 2000 -endpoint_path_count 1] {
+    lappend pins [get_full_name [$path_end pin]]
+  }
+  if {$round == 1} {
+    dict for {corner corner_pins} $eco_hold_pins {
+      lappend pins {*}$corner_pins
     }
   }
   set padded 0
-  foreach pin [lsort -unique $pins] {
-    set pin_name [get_full_name $pin]
-    set setup_slack [get_property $pin slack_max]
-    if {$setup_slack < $pad_setup_floor} {
-      puts "ECO: leaving $pin_name, setup slack $setup_slack ps"
+  foreach pin_name [lsort -unique $pins] {
+    if {[dict exists $eco_setup_tight $pin_name]} {
+      puts "ECO: leaving $pin_name, setup slack [dict get $eco_setup_tight $pin_name] ps at SS"
       continue
     }
+    set pin [find_endpoint $pin_name]
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm ne "NULL"} {
       lassign [$iterm getAvgXY] found x y
@@ -100,12 +95,12 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     # Put the pad five rows off the endpoint. Legalized right beside a flop's
     # SI pin, four pads of run T7 left shorts that the router could not clear.
-    set pad_y [expr {[ord::dbu_to_microns $y] + $pad_row_offset}]
+    set pad_y [expr {[ord::dbu_to_microns $y] + $eco_pad_row_offset}]
     if {$pad_y > $core_top} {
-      set pad_y [expr {[ord::dbu_to_microns $y] - $pad_row_offset}]
+      set pad_y [expr {[ord::dbu_to_microns $y] - $eco_pad_row_offset}]
     }
     incr padded
-    insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $eco_pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] $pad_y] \
       -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
   }
@@ -115,39 +110,27 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Strengthen the driver of every pin over its slew limit. repair_design
-# judges the nets by placement estimates, which showed none of these long
-# broadcast nets over the limit. A buffer is swapped for a BUFx6f, and any
-# other driver gets a BUFx4 beside it for the whole net.
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
-set strengthened {}
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
-    continue
-  }
-  set net [get_nets -of_objects [get_pins [string map {[ {\[} ] {\]}} $pin_name]]]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq "" || [lsearch -exact $strengthened [get_full_name $net]] >= 0} {
-    continue
-  }
-  lappend strengthened [get_full_name $net]
+# Strengthen the driver of every net over its slew limit at SS. A buffer is
+# swapped for a BUFx6f, and any other driver gets a BUFx4 beside it for the
+# whole net.
+dict for {net_name driver_name} $eco_slew_drivers {
+  set net [get_nets [string map {[ {\[} ] {\]}} $net_name]]
+  set driver [find_endpoint $driver_name]
   set driver_cell [get_cells -of_objects $driver]
   set master [get_property $driver_cell ref_name]
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]L?)$} $master -> flavour]} {
-    puts "ECO: $pin_name, $master [get_full_name $driver_cell] swapped for BUFx6f"
+    puts "ECO: $net_name, $master [get_full_name $driver_cell] swapped for BUFx6f"
     replace_cell $driver_cell BUFx6f_ASAP7_75t_$flavour
   } else {
     set iterm [sta::sta_to_db_pin $driver]
     lassign [$iterm getAvgXY] found x y
-    puts "ECO: $pin_name, $master [get_full_name $driver_cell] buffered with BUFx4"
+    puts "ECO: $net_name, $master [get_full_name $driver_cell] buffered with BUFx4"
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_slew -net_name eco_slew_net
   }
 }
-report_eco repaired
+puts [format "ECO repaired FF: hold %.1f ps on estimates for the new wires" [worst_hold]]
 
 # Legalize only what the repair added or resized, one site clear of every
 # other cell. A pad that abutted its flop took the SI pin's last access point

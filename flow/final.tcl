@@ -1,6 +1,7 @@
 # Final stage
 
 source flow/setup.tcl
+load_settings final
 
 # Read the slow, typical and fast corners
 read_corners {SS TT FF}

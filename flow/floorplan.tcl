@@ -1,6 +1,7 @@
 # Floorplan stage
 
 source flow/setup.tcl
+load_settings layers floorplan
 read_corner SS
 read_verilog $out/1_synth.v
 link_design $design

@@ -1,6 +1,7 @@
 # Global placement stage
 
 source flow/setup.tcl
+load_settings repair global
 read_corner SS
 read_db $out/2_floorplan.odb
 set_parasitics

@@ -1,6 +1,7 @@
 # Placement repair stage
 
 source flow/setup.tcl
+load_settings repair
 read_corner SS
 read_db $out/3_1_global.odb
 set_parasitics

@@ -1,6 +1,7 @@
 # Routing stage
 
 source flow/setup.tcl
+load_settings layers repair route
 
 # Read the slow and fast corners
 read_corners {SS FF}
@@ -56,7 +57,7 @@ estimate_parasitics -global_routing
 puts "Route: repairing with global-route parasitics"
 global_route -start_incremental
 
-repair_design
+repair_design -slew_margin $slew_margin_percent -cap_margin $slew_margin_percent
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent $hold_buffer_percent
 

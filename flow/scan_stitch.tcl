@@ -60,12 +60,22 @@ proc free_output {name} {
   set old_net [$port getNet]
   if {$old_net ne "NULL"} {
     $port disconnect
-    if {[llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
+
+    # Remove the tie, and the buffer that synthesis put between the tie and the port, once they drive nothing
+    while {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0 && [llength [$old_net getITerms]] == 1} {
       set driver [lindex [$old_net getITerms] 0]
-      if {[string match TIE* [[[$driver getInst] getMaster] getName]]} {
-        odb::dbInst_destroy [$driver getInst]
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      set input_net NULL
+      if {[string match BUF* $master]} {
+        set input_net [[$inst findITerm A] getNet]
+      } elseif {![string match TIE* $master]} {
+        break
       }
+      puts "Scan stitch: removing $master [$inst getName], which fed only $name"
+      odb::dbInst_destroy $inst
       odb::dbNet_destroy $old_net
+      set old_net $input_net
     }
   }
   set net [odb::dbNet_create $block "${name}_chain"]

@@ -4,6 +4,13 @@ set level $::env(LEVEL)
 set out [expr {[info exists ::env(OUT)] ? $::env(OUT) : "build/$level"}]
 source flow/platform.tcl
 source flow/$level/config.tcl
+
+# Read the settings of the named stages, so that each stage depends on its own
+proc load_settings {args} {
+  foreach stage $args {
+    uplevel #0 [list source flow/$::level/settings/$stage.tcl]
+  }
+}
 file mkdir $out/reports
 set sdc_file constraints/$level.flow.sdc
 

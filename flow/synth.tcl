@@ -5,6 +5,7 @@ set level $::env(LEVEL)
 set out build/$level
 source flow/platform.tcl
 source flow/$level/config.tcl
+source flow/$level/settings/synth.tcl
 file mkdir $out/reports
 
 # Read macros and hardened blocks as black boxes

@@ -4,6 +4,9 @@ set level $::env(LEVEL)
 set out build/$level
 source flow/platform.tcl
 source flow/$level/config.tcl
+foreach stage {layers floorplan global} {
+  source flow/$level/settings/$stage.tcl
+}
 source flow/$level/checks.tcl
 
 # Check the given database, else the newest placed one

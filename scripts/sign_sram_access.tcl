@@ -4,6 +4,7 @@ set level firn_ddm
 set out build/$level
 source flow/platform.tcl
 source flow/$level/config.tcl
+source flow/$level/settings/layers.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$out/2_floorplan.odb"}]
 puts "Checking pin access and supply vias of the sign SRAMs in $database"
 read_db $database

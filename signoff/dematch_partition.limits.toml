@@ -35,3 +35,9 @@ name = ["shift_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 54% utilization: 8,118 um2 of cells and taps and 617 um2 of
+# register files at the frozen RTL, a 1.08 um core margin, rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 16800

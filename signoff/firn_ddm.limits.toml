@@ -70,3 +70,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_amplitudes_per_cycle"
 min = 16.0
+
+# Outline from four partitions at 54% utilization, channels of at most
+# 10 um and the 45 um spine that the sign SRAMs set, rounded up
+[[goal]]
+figure = "die_area_um2"
+max = 90000

@@ -1,0 +1,69 @@
+# ECO findings at one corner
+
+# Each corner is timed in a session of its own, as sign-off times it. With
+# two corners loaded, the divided shift clocks took the slow latency up to
+# the ring at FF too, and a shift path into a partition read 37 ps better
+# than sign-off's figure.
+source flow/setup.tcl
+load_settings repair eco
+set corner $::env(CORNER)
+read_corner $corner
+read_db $out/5_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_file
+set_dont_use $dont_use_cells
+
+# Estimate every net, then annotate the routed ones with their extraction
+set_parasitics
+estimate_parasitics -placement
+read_spef $out/5_route.spef
+
+# Report the routed timing on extracted wires
+set setup [[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
+set hold [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
+puts [format "ECO routed %s: setup %.1f ps, hold %.1f ps" $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+
+# List hold endpoints under the margin
+set findings [open $out/eco_$corner.tcl w]
+puts $findings "# ECO findings at $corner, written by flow/eco_corner.tcl"
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
+    -group_path_count 2000 -endpoint_path_count 1] {
+  lappend hold_pins [get_full_name [$path_end pin]]
+}
+set hold_pins [lsort -unique $hold_pins]
+puts $findings [list dict set eco_hold_pins $corner $hold_pins]
+puts "ECO $corner: [llength $hold_pins] hold endpoints under $eco_hold_margin_ps ps"
+
+# List the endpoints with too little setup slack to take a hold pad
+if {$corner eq "SS"} {
+  set tight {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $eco_pad_setup_floor_ps \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    dict set tight [get_full_name [$path_end pin]] [format %.1f [sta::time_sta_ui [$path_end slack]]]
+  }
+  puts $findings [list set eco_setup_tight $tight]
+  puts "ECO $corner: [dict size $tight] endpoints under $eco_pad_setup_floor_ps ps of setup slack"
+}
+
+# List the drivers of pins over the slew limit
+if {$corner eq "SS"} {
+  report_check_types -max_slew -max_capacitance -violators
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins [string map {[ {\[} ] {\]}} $pin_name]]]
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver ne ""} {
+      dict set drivers [get_full_name $net] [get_full_name $driver]
+    }
+  }
+  puts $findings [list set eco_slew_drivers $drivers]
+  puts "ECO $corner: [dict size $drivers] nets over the slew limit"
+}
+close $findings

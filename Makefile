@@ -13,6 +13,10 @@ ABSTRACT := build/dematch_partition/dematch_partition.lef \
 BLOCKS_dematch_partition :=
 BLOCKS_firn_ddm := $(ABSTRACT)
 
+# The top's clock balance routes globally and counts the partitions' clock latency from their views
+CTS_SETTINGS_firn_ddm := layers route
+CTS_INPUTS_firn_ddm := $(foreach corner,SS FF,build/dematch_partition/reports/view_latency_$(corner).txt)
+
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan global place final abstract views check check-demo sign-access ci ci-partition ci-top clean FORCE
 
@@ -71,7 +75,8 @@ check: $(foreach level,$(LEVELS),$(level)-check)
 # Clock tree, routing and final layout of one level
 define layout_rules
 build/$(1)/stamps/cts: build/$(1)/3_place.odb FORCE
-	@scripts/stamp $$@ build/$(1)/3_place.odb $$(BLOCKS_$(1)) flow/cts.tcl flow/$(1)/clock.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),repair cts) $$(SDC_$(1))
+	@scripts/stamp $$@ build/$(1)/3_place.odb $$(BLOCKS_$(1)) flow/cts.tcl flow/$(1)/clock.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),repair cts $(CTS_SETTINGS_$(1))) \
+	  $(CTS_INPUTS_$(1)) $$(SDC_$(1))
 build/$(1)/4_cts.odb: build/$(1)/stamps/cts
 	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/4_cts.log flow/cts.tcl
 
@@ -99,7 +104,7 @@ build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.spef build/$(1)
 # Abstract and timing views, one session a corner
 build/$(1)/stamps/abstract: build/$(1)/6_final.odb FORCE
 	@scripts/stamp $$@ build/$(1)/6_final.odb build/$(1)/6_final.spef $$(SDC_$(1)) flow/abstract.tcl $$(FLOW_$(1))
-VIEWS_$(1) := build/$(1)/$(1).lef $(foreach corner,SS TT FF,build/$(1)/$(1)_$(corner).lib)
+VIEWS_$(1) := build/$(1)/$(1).lef $(foreach corner,SS TT FF,build/$(1)/$(1)_$(corner).lib build/$(1)/reports/view_latency_$(corner).txt)
 $$(VIEWS_$(1)) &: build/$(1)/stamps/abstract
 	for corner in SS TT FF; do \
 	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/$(1)/logs/abstract_$$$$corner.log flow/abstract.tcl || exit 1; \

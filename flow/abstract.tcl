@@ -12,6 +12,9 @@ set ::clock_tree_built 1
 read_sdc $sdc_file
 read_spef $out/6_final.spef
 
+# Report the clock latency that the view carries, for the top's clock balance
+report_clock_latency -clocks clk -digits 1 > $out/reports/view_latency_$corner.txt
+
 # Write this corner's timing view, and the LEF once
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -1,5 +1,8 @@
 # Top clock tree
 
+# Read the routing settings for the global route of the clock balance
+load_settings layers route
+
 # Build trees for the top's own registers and the shift ring only. The
 # group multiplexers' outputs to the partitions each have one sink, and a
 # tree over the clk port would balance them with delay buffers against
@@ -98,58 +101,160 @@ foreach partition {0 1 2 3} {
   buffer_chain [$net getName] partition$partition [list $mux_location [list $pin_x [expr {$pin_y + $toward_spine}]]]
 }
 
-# Read the partitions' own clock latency at SS from their final report
-set latency_file build/dematch_partition/reports/final_latency_SS.txt
-set latency_report [open $latency_file]
-if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} [read $latency_report] -> inner_min inner_max]} {
-  error "no clock latency in $latency_file"
-}
-close $latency_report
-set inner_latency [expr {($inner_min + $inner_max) / 2.0}]
-
-# Mean clock latency at SS of a sample of the top's registers and of the
-# partitions' flops, from the capture clock of paths into them
-proc group_arrivals {inner_latency} {
-  estimate_parasitics -placement
-  set top_pins {}
-  foreach pin [all_registers -data_pins] {
-    set name [get_full_name $pin]
-    if {![string match u_test_clocking* $name] && ![string match u_partition* $name]} {
-      lappend top_pins $pin
-    }
+# Read the partitions' own clock latency from their timing view, early at the first flop and late at
+# the last clock pin. The final reports count a BUFx2 driver on the clk port, which put the latency
+# 30 ps above the latency inside the slice at SS in run T9.
+set inner_latency [dict create]
+foreach corner {SS FF} {
+  set latency_file $partition_latency_dir/view_latency_$corner.txt
+  set latency_report [open $latency_file]
+  if {![regexp -line {^\s*([0-9.]+)\s+([0-9.]+)\s+latency\s*$} [read $latency_report] -> inner_min inner_max]} {
+    error "no clock latency in $latency_file"
   }
-  set step [expr {max(1, [llength $top_pins] / 200)}]
-  set top_total 0.0
-  set top_count 0
-  for {set index 0} {$index < [llength $top_pins]} {incr index $step} {
-    set path_end [lindex [find_timing_paths -to [lindex $top_pins $index] -path_delay max -scenes SS] 0]
-    if {$path_end ne ""} {
-      set top_total [expr {$top_total + [sta::time_sta_ui [$path_end target_clk_delay]]}]
-      incr top_count
-    }
-  }
-  set partition_total 0.0
-  foreach partition {0 1 2 3} {
-    set path_end [lindex [find_timing_paths -to [get_pins u_partition$partition/blk_valid] -path_delay max -scenes SS] 0]
-    set partition_total [expr {$partition_total + [sta::time_sta_ui [$path_end target_clk_delay]] + $inner_latency}]
-  }
-  return [list [expr {$top_total / $top_count}] [expr {$partition_total / 4}]]
+  close $latency_report
+  dict set inner_latency $corner [list $inner_min $inner_max]
 }
 
-# Delay the root of core_clk until the top's registers meet the partitions'
-# flops on average. The partitions' trees are longer than the top's, and
-# the slice's skew counts both.
-set_propagated_clock [all_clocks]
-lassign [group_arrivals $inner_latency] top_arrival partition_arrival
-puts [format "CTS: mean clock arrival %.1f ps at the top's registers, %.1f ps at the partitions' flops (%.1f ps inside)" \
-  $top_arrival $partition_arrival $inner_latency]
-set inserted 0
-while {$partition_arrival - $balance_offset_ps - $top_arrival > $balance_tolerance_ps
-    && $inserted < $balance_buffer_limit} {
-  incr inserted
-  insert_buffer -net [get_nets core_clk] -buffer_cell $balance_buffer -location $mux_location \
-    -buffer_name clkbalance_$inserted -net_name clknet_balance_$inserted
-  lassign [group_arrivals $inner_latency] top_arrival partition_arrival
+# Return, for each corner, the earliest and latest clk arrival and the mean midpoint at the top's
+# registers and SRAMs, and at the partitions' flops through each partition's clk pin. The setup
+# captures give the early arrival and the hold captures the late one, so the spread from the
+# earliest to the latest pin counts the derates and runs well above the sign-off skew.
+proc clock_spans {inner_latency} {
+  set block [ord::get_db_block]
+  set pins [all_registers -data_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+      }
+    }
+  }
+  set spans [dict create]
+  foreach corner {SS FF} {
+    lassign [dict get $inner_latency $corner] inner_min inner_max
+    set arrivals [dict create]
+    foreach path_end [find_timing_paths -to $pins -path_delay min_max -scenes $corner \
+        -group_path_count 1000000 -endpoint_path_count 1] {
+      if {[get_name [$path_end target_clk]] eq "clk"} {
+        set side [expr {[$path_end min_max] eq "max" ? "early" : "late"}]
+        dict set arrivals [get_full_name [get_cells -of_objects [$path_end pin]]] $side \
+          [sta::time_sta_ui [$path_end target_clk_delay]]
+      }
+    }
+    set groups {top {} partitions {}}
+    dict for {name sides} $arrivals {
+      if {![dict exists $sides early] || ![dict exists $sides late]} {
+        continue
+      }
+      set early [dict get $sides early]
+      set late [dict get $sides late]
+      if {[string match u_partition* $name]} {
+        dict lappend groups partitions [list [expr {$early + $inner_min}] [expr {$late + $inner_max}]]
+      } else {
+        dict lappend groups top [list $early $late]
+      }
+    }
+    dict for {group rows} $groups {
+      if {[llength $rows] == 0} {
+        error "CTS: no clk arrival at the $group"
+      }
+      set total 0.0
+      foreach row $rows {
+        set total [expr {$total + ([lindex $row 0] + [lindex $row 1]) / 2}]
+      }
+      dict set spans $corner $group [list [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 0}]] \
+        [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 1}]] [expr {$total / [llength $rows]}]]
+    }
+    lassign [dict get $spans $corner top] top_min top_max
+    lassign [dict get $spans $corner partitions] partition_min partition_max
+    dict set spans $corner spread [expr {max($top_max, $partition_max) - min($top_min, $partition_min)}]
+  }
+  return $spans
 }
-puts [format "CTS: %d balance buffers on core_clk, mean arrival %.1f ps at the top's registers, %.1f ps at the partitions' flops" \
-  $inserted $top_arrival $partition_arrival]
+
+proc report_spans {spans label} {
+  foreach corner {SS FF} {
+    lassign [dict get $spans $corner top] top_min top_max top_mean
+    lassign [dict get $spans $corner partitions] partition_min partition_max
+    puts [format "CTS: %s at %s, top %.1f to %.1f ps (mean %.1f), partitions %.1f to %.1f ps, spread %.1f ps" \
+      $label $corner $top_min $top_max $top_mean $partition_min $partition_max [dict get $spans $corner spread]]
+  }
+}
+
+# Tell whether a state lowers the worse corner's spread, or keeps it and lowers the other corner's
+proc skew_improves {before after} {
+  lassign [lsort -real -decreasing [list [dict get $before SS spread] [dict get $before FF spread]]] worst_before other_before
+  lassign [lsort -real -decreasing [list [dict get $after SS spread] [dict get $after FF spread]]] worst_after other_after
+  if {$worst_after < $worst_before - 1.0} {
+    return 1
+  }
+  return [expr {$worst_after < $worst_before + 1.0 && $other_after < $other_before - 1.0}]
+}
+
+# Delay the root of core_clk until the slice's clock skew stops falling, judged at SS and FF on
+# global-route parasitics. The partitions' trees are longer than the top's, and the slice's skew
+# counts both. Called by the clock tree stage once the SRAM buffers are in and every cell is legal.
+proc balance_clock_tree {} {
+  global inner_latency mux_location balance_buffer balance_buffer_limit
+  global bottom_routing_layer top_routing_layer bottom_clock_layer routing_adjustment
+
+  # Route globally for the arrivals
+  set_routing_layers -signal $bottom_routing_layer-$top_routing_layer -clock $bottom_clock_layer-$top_routing_layer
+  set_global_routing_layer_adjustment $bottom_routing_layer-$top_routing_layer $routing_adjustment
+  set start [clock seconds]
+  global_route -congestion_iterations 50
+  puts "CTS: routed globally for the clock balance in [expr {[clock seconds] - $start}] s"
+  estimate_parasitics -global_routing
+
+  # Time clk alone through the group multiplexers, as in functional mode
+  set_propagated_clock [all_clocks]
+  set_case_analysis 0 [get_ports test_mode]
+  set spans [clock_spans $inner_latency]
+  report_spans $spans "before balance"
+
+  # Add one buffer at a time and keep it only if the spread falls
+  set block [ord::get_db_block]
+  set inserted 0
+  while {$inserted < $balance_buffer_limit} {
+    global_route -start_incremental
+    set buffer [insert_buffer -net [get_nets core_clk] -buffer_cell $balance_buffer -location $mux_location \
+      -buffer_name clkbalance_[expr {$inserted + 1}] -net_name clknet_balance_[expr {$inserted + 1}]]
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    set trial [clock_spans $inner_latency]
+    report_spans $trial "with [expr {$inserted + 1}] balance buffers"
+    if {[skew_improves $spans $trial]} {
+      incr inserted
+      set spans $trial
+      continue
+    }
+
+    # Take the last buffer out again, joining its driver to core_clk
+    global_route -start_incremental
+    set buffer_inst [$block findInst [get_full_name $buffer]]
+    set input_net [[$buffer_inst findITerm A] getNet]
+    set output_net [[$buffer_inst findITerm Y] getNet]
+    foreach iterm [$input_net getITerms] {
+      if {[$iterm getInst] ne $buffer_inst} {
+        $iterm disconnect
+        $iterm connect $output_net
+      }
+    }
+    odb::dbInst_destroy $buffer_inst
+    odb::dbNet_destroy $input_net
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    break
+  }
+  unset_case_analysis [get_ports test_mode]
+  puts "CTS: $inserted balance buffers on core_clk, balanced in [expr {[clock seconds] - $start}] s"
+  report_spans $spans "after balance"
+
+  # Drop the guides, which the stage's hold repair would leave stale
+  foreach net [$block getNets] {
+    $net clearGuides
+  }
+}

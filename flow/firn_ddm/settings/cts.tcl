@@ -11,8 +11,5 @@ set clock_buffer BUFx12f_ASAP7_75t_L
 set trunk_buffers 3
 set branch_pin_gap 3.0
 set balance_buffer BUFx4_ASAP7_75t_L
-set balance_tolerance_ps 13
-# Aim the top's registers this far ahead of the partitions' flops by the placement estimate. In run T6
-# the estimate put the top's registers about 31 ps early and the partitions' pins about 46 ps late.
-set balance_offset_ps 77
 set balance_buffer_limit 16
+set partition_latency_dir build/dematch_partition/reports

@@ -25,6 +25,7 @@ all: place
 # Project checks of simulation and of the final layouts
 include tests/sim_checks.mk
 include scripts/checks.mk
+include scripts/pictures.mk
 
 settings = $(foreach stage,$(2),flow/$(1)/settings/$(stage).tcl)
 

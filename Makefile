@@ -88,7 +88,7 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 
 # Extract the routed wires in a session of their own, then repair on them and route the changes
 build/$(1)/stamps/eco: build/$(1)/5_route.odb FORCE
-	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco_corner.tcl flow/eco.tcl \
+	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco_procs.tcl flow/eco_corner.tcl flow/eco.tcl \
 	  $$(FLOW_$(1)) $$(call settings,$(1),repair eco) $$(SDC_$(1))
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco
 	LEVEL=$(1) STAGE=5_route $$(OPENROAD) -log build/$(1)/logs/5_extract.log flow/extract.tcl

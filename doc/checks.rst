@@ -241,11 +241,118 @@ input (status 2) does not count.
      - ``--min-separation 2500``
      - pair 1-2 fails
    * - ``checks-utilization-demo``
-     - utilization limit 45% on the partition
+     - utilization target 45% on the partition
      - the utilization fails
    * - ``checks-ir-demo``
      - ``--limit 0.01`` on the partition
      - VDD fails
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both levels into ``build/handoff/LEVEL/``
+and then reads each view back. Give ``HANDOFF_DIR`` to write them elsewhere,
+and ``HANDOFF_SOURCE`` to take the final layouts from a folder other than
+``build``. The LEF and Liberty files come from ``make views``, which writes
+the Liberty of each corner in a session of its own with no driving cell on
+the clock ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``LEVEL.gds``
+     - layout with the cell layouts merged (``6_final.gds``)
+   * - ``LEVEL.lef``
+     - abstract with the signal pins, the supply pins ``VDD`` and ``VSS`` and
+       obstructions by layer
+   * - ``LEVEL.v``
+     - final netlist (``6_final.v``)
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - timing models
+   * - ``LEVEL.spef``
+     - parasitics, extracted again from ``6_final.odb``
+   * - ``LEVEL.func.sdc``, ``.shift.sdc``, ``.capture.sdc``, ``.bist.sdc``
+     - sign-off constraints of each mode, one self-contained file a mode
+   * - ``scan_chains.txt``
+     - the level's chains, with the registers in shift order
+   * - ``slice_chains.tsv``, top only
+     - one row a chain of the whole slice
+
+The kit's extraction rules hold a single RC model, so one SPEF serves SS, TT
+and FF. Sign-off would time SS with the maximum RC model and FF with the
+minimum. ``scripts/handoff/extract.tcl`` therefore stops when the rules hold
+any other number of models, so that each corner can then be given its own.
+
+The constraints of each mode are read in an OpenROAD session with the final
+database and the SPEF at SS, TT and FF and with the clocks propagated, as in
+sign-off, and ``write_sdc`` writes them back. The port budgets that
+``at_mean_arrival`` works out become plain ``set_input_delay`` and
+``set_output_delay`` lines. Their ``-reference_pin`` is the register whose
+latency lies nearest the clock's mean at all three corners, so a budget stays
+right at each corner. Budgets against a clock that reaches no register of the
+level count from the clock edge (``shift_clk1`` to ``shift_clk4`` at the top,
+which clock only the partitions). The files name no other file and need no Tcl
+variable.
+
+``scripts/handoff/chains.py`` writes ``slice_chains.tsv`` from both levels'
+``scan_chains.txt`` and the top's shift constraints. A row gives the chain, its
+ports, its group and shift clock, its length and its first and last register,
+the first being next to ``scan_in``. A chain that passes through a partition
+takes its length and registers from the partition's own chain, with the
+instance in front (``u_partition0/...``). Group g + 1 is ``u_partition{g}``,
+and the script fails when a chain's ports are timed against any clock but
+``shift_clk{g}`` of its group.
+
+``scripts/handoff/readback.py`` reads the views of one level back, each in a
+session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Tool
+     - Checks
+   * - LEF
+     - OpenROAD
+     - the macro is of class ``BLOCK``, its signal pins are those of
+       ``LEVEL_TT.lib``, ``VDD`` and ``VSS`` are power and ground pins,
+       every pin has a metal shape and every metal layer up to the highest
+       pin layer has an obstruction
+   * - GDS
+     - KLayout
+     - one top cell, named after the level, with the abstract's outline, a
+       layout cell for every master of the netlist and no empty cell but the
+       SRAMs
+   * - netlist, SPEF, Liberty
+     - OpenSTA
+     - the netlist links, each driver without parasitics drives no load, and
+       at each corner the Liberty cell has the netlist's ports with their
+       directions, ``VDD``, ``VSS`` and timing arcs
+   * - SDC
+     - OpenSTA
+     - each mode file reads without a warning and times the design as the
+       source constraints did
+
+The last check compares two records, one written by the constraint session
+with the source SDC loaded and one by the readback. Each lists the clocks with
+their waveforms and sources, the case value and the worst setup and hold slack
+of each port, and the WNS and TNS of the design. The two must be equal. They differ if a clock,
+generated clock, case analysis, exception or port delay was lost. Any warning
+or error of a session fails the readback, except those that the kit's own
+files raise, which ``scripts/handoff/run.py`` lists with their reasons. The
+fill, decap and tap cells become black boxes in OpenSTA, because they have no
+timing views, and that warning is accepted for them only.
+
+``make handoff-demo`` copies the partition's views to ``build/handoff-demo``,
+cuts the LEF to its first half and expects the LEF readback to fail. It then
+renames ``rst_n`` in the copy's func constraints and expects the func readback
+to fail on the missing port.
+
+Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
+pins, not as supply pins, in the Liberty models. Timing through the SRAMs
+rests on their typical views, so it is an estimate in all of these views.
 
 Results on the partition
 ------------------------

@@ -4,6 +4,7 @@
 # sessions' findings, because a session with several corners gives the
 # divided shift clocks the slow latency at every corner.
 source flow/setup.tcl
+source flow/eco_procs.tcl
 load_settings repair eco
 read_corner FF
 read_db $out/5_route.odb
@@ -30,14 +31,6 @@ proc worst_hold {} {
   return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]]
 }
 puts [format "ECO routed FF: hold %.1f ps" [worst_hold]]
-
-# Find a pin or port by its full name
-proc find_endpoint {name} {
-  if {[string first / $name] >= 0} {
-    return [get_pins [string map {[ {\[} ] {\]}} $name]]
-  }
-  return [get_ports [string map {[ {\[} ] {\]}} $name]]
-}
 
 # Note each net's pins and each cell's master, to find what the repair changes
 set block [ord::get_db_block]
@@ -100,7 +93,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set pad_y [expr {[ord::dbu_to_microns $y] - $eco_pad_row_offset}]
     }
     incr padded
-    insert_buffer -buffer_cell $eco_pad_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    insert_buffer -buffer_cell $eco_pad_cell -net [endpoint_net $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] $pad_y] \
       -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
   }
@@ -114,8 +107,8 @@ for {set round 1} {$round <= 4} {incr round} {
 # swapped for a BUFx6f, and any other driver gets a BUFx4 beside it for the
 # whole net.
 dict for {net_name driver_name} $eco_slew_drivers {
-  set net [get_nets [string map {[ {\[} ] {\]}} $net_name]]
   set driver [find_endpoint $driver_name]
+  set net [endpoint_net $driver]
   set driver_cell [get_cells -of_objects $driver]
   set master [get_property $driver_cell ref_name]
   if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]L?)$} $master -> flavour]} {

@@ -5,6 +5,7 @@
 # the ring at FF too, and a shift path into a partition read 37 ps better
 # than sign-off's figure.
 source flow/setup.tcl
+source flow/eco_procs.tcl
 load_settings repair eco
 set corner $::env(CORNER)
 read_corner $corner
@@ -57,7 +58,7 @@ if {$corner eq "SS"} {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set net [get_nets -of_objects [get_pins [string map {[ {\[} ] {\]}} $pin_name]]]
+    set net [endpoint_net [find_endpoint $pin_name]]
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     if {$driver ne ""} {
       dict set drivers [get_full_name $net] [get_full_name $driver]

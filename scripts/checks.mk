@@ -54,19 +54,21 @@ checks-separation-demo: $(call flat_sessions,shift)
 	scripts/checks/expect_fail.sh '^1-2 .*FAIL' $(CHECK_PYTHON)/group_separation.py --sessions $(FLAT) --min-separation 2500
 
 # Utilization and SLVT share of each level
-UTILIZATION_LIMIT_dematch_partition := 54
-UTILIZATION_LIMIT_firn_ddm :=
+# The partition's core is sized for 54% from the measured growth, and the final layout must stay within a point of it
+UTILIZATION_TARGET_dematch_partition := 54
+UTILIZATION_TARGET_firn_ddm :=
+UTILIZATION_TOLERANCE := 1
 SLVT_LIMIT := 28
 
 checks-utilization: checks-utilization-dematch_partition checks-utilization-firn_ddm
 
 checks-utilization-%:
-	CHECK_LEVEL=$* DATABASE=build/$*/6_final.odb UTILIZATION_LIMIT=$(UTILIZATION_LIMIT_$*) SLVT_LIMIT=$(SLVT_LIMIT) \
+	CHECK_LEVEL=$* DATABASE=build/$*/6_final.odb UTILIZATION_TARGET=$(UTILIZATION_TARGET_$*) UTILIZATION_TOLERANCE=$(UTILIZATION_TOLERANCE) SLVT_LIMIT=$(SLVT_LIMIT) \
 	  openroad -exit -no_splash scripts/checks/utilization.tcl
 
 checks-utilization-demo:
-	CHECK_LEVEL=dematch_partition DATABASE=build/dematch_partition/6_final.odb SLVT_LIMIT=$(SLVT_LIMIT) UTILIZATION_LIMIT=45 \
-	  scripts/checks/expect_fail.sh 'FAIL +utilization [0-9.]+%, limit 45' openroad -exit -no_splash scripts/checks/utilization.tcl
+	CHECK_LEVEL=dematch_partition DATABASE=build/dematch_partition/6_final.odb SLVT_LIMIT=$(SLVT_LIMIT) UTILIZATION_TARGET=45 UTILIZATION_TOLERANCE=1 \
+	  scripts/checks/expect_fail.sh 'FAIL +utilization [0-9.]+%, target 45' openroad -exit -no_splash scripts/checks/utilization.tcl
 
 # Shift-mode power and IR drop, the partition first because the top adds its drop
 checks-ir:

@@ -2,7 +2,8 @@
 
 set level $::env(CHECK_LEVEL)
 set database $::env(DATABASE)
-set utilization_limit $::env(UTILIZATION_LIMIT)
+set utilization_target $::env(UTILIZATION_TARGET)
+set utilization_tolerance $::env(UTILIZATION_TOLERANCE)
 set slvt_limit $::env(SLVT_LIMIT)
 set failures 0
 
@@ -71,8 +72,9 @@ puts [format "utilization %s: %d cells counted, %d taps and %d fill or decap cel
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set outside [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 puts [format "utilization %s: %.1f%% of the core with the macros, %.1f%% of the core outside them" $level $utilization $outside]
-if {$utilization_limit ne ""} {
-  check [expr {$utilization <= $utilization_limit}] [format "utilization %.1f%%, limit %.1f%%" $utilization $utilization_limit]
+if {$utilization_target ne ""} {
+  check [expr {abs($utilization - $utilization_target) <= $utilization_tolerance}] \
+    [format "utilization %.1f%%, target %.1f%% within %.1f" $utilization $utilization_target $utilization_tolerance]
 }
 
 # Judge the share of SLVT cells

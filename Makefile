@@ -193,13 +193,31 @@ handoff: views
 	  echo "handoff: build/handoff/$$level"; \
 	done
 
-# Whole sign-off: both levels to GDS, the sign-off command on each and the project's own checks
-.PHONY: signoff
-signoff: handoff
+# Whole sign-off: both levels to GDS, the sign-off command on each with its figures recorded, and the
+# project's own checks. A level's sign-off reruns when the content of its layout, views or sources
+# changes. With -j2 the partition's sign-off runs beside the top's flow; the top's waits for it,
+# because both write runs/signoff.csv.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_SOURCES := rtl tb sim tests model constraints designs signoff
+.PHONY: signoff signoff-dematch_partition signoff-firn_ddm
+signoff: build/signoff/dematch_partition.status build/signoff/firn_ddm.status
 	@status=0; \
-	  signoff run signoff/dematch_partition.toml -j $(THREADS) --out build/signoff/dematch_partition || status=1; \
-	  signoff run signoff/firn_ddm.toml -j $(THREADS) --out build/signoff/firn_ddm || status=1; \
+	  for level in $(LEVELS); do \
+	    echo "sign-off $$level: exit $$(cat build/signoff/$$level.status)"; \
+	    [ "$$(cat build/signoff/$$level.status)" = 0 ] || status=1; \
+	  done; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory reset-check || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  exit $$status
+
+define signoff_rules
+signoff-$(1): build/signoff/$(1).status
+build/signoff/stamps/$(1): $$(VIEWS_$(1)) build/$(1)/6_final.gds build/$(1)/6_final.v $$(BLOCKS_$(1)) $$(GDS_$(1)) FORCE
+	@scripts/stamp $$@ build/$(1)/1_synth.v build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v \
+	  build/$(1)/6_final.spef $$(VIEWS_$(1)) $$(BLOCKS_$(1)) $$(GDS_$(1)) $(SIGNOFF_SOURCES)
+build/signoff/$(1).status: build/signoff/stamps/$(1)
+	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(1); echo $$$$? > $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_rules,$(level))))
+build/signoff/firn_ddm.status: | build/signoff/dematch_partition.status

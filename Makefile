@@ -154,6 +154,7 @@ ci-top:
 	@scripts/timed "sign-off design, bench, mutants and coverage, top" \
 	  signoff run signoff/firn_ddm.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff-ci/top
 	@scripts/timed "shift ring check and its failing copies" $(MAKE) --no-print-directory check-ring
+	@scripts/timed "SRAM pin checks and their failing copies" $(MAKE) --no-print-directory sram-pins sram-pins-demo
 	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
 	@scripts/timed "early sign-off, top" \
 	  signoff run signoff/firn_ddm.toml -j 4 --early build/firn_ddm/1_synth.v --out build/signoff-ci/top-early
@@ -208,6 +209,7 @@ signoff: build/signoff/dematch_partition.status build/signoff/firn_ddm.status
 	  done; \
 	  $(MAKE) --no-print-directory scan-shift || status=1; \
 	  $(MAKE) --no-print-directory reset-check || status=1; \
+	  $(MAKE) --no-print-directory sram-pins || status=1; \
 	  $(MAKE) --no-print-directory checks || status=1; \
 	  exit $$status
 

@@ -154,7 +154,7 @@ The slice holds 32 profiles. Each is a 46-bit composition-table word:
    * - 39:32
      - k, data bits of the block
    * - 45:40
-     - reserved, written to the table and never read
+     - reserved, stored in the table as written and never read
 
 A profile is valid when n0 + n1 + n2 + n3 = 128 (summed without overflow) and
 k is at most 240. The reference model gives, as ``max_k``, a k up to which the
@@ -365,6 +365,9 @@ The memory BIST controller tests all 14 SRAMs with March C- (up w0; up r0 w1;
 up r1 w0; down r0 w1; down r1 w0; up r0) once with a checkerboard background
 (bit i of the word at address a is i xor a, taken modulo 2) and then once with
 a solid background, so that every SRAM holds zeros at the end of a run.
+An up element visits the words of each SRAM in ascending address order from 0
+and a down element in descending order from the last word. An element
+completes its operations on one word before it moves to the next.
 ``bist_start`` is asynchronous and synchronized to ``clk``.
 
 1. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_fail`` and

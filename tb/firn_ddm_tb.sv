@@ -99,6 +99,7 @@ class firn_ddm_bench;
   // Mirror of the slice state
   logic [45:0] table_word [32];
   bit table_known [32];
+  logic [50:0] table_writes [$];
   logic [4:0] schedule [32];
   int schedule_length;
   int schedule_pointer;
@@ -564,6 +565,7 @@ class firn_ddm_bench;
     case (opcode)
       1: begin
         table_word[index] = {packet_payload[1][13:0], packet_payload[0]};
+        table_writes.push_back({5'(index), table_word[index]});
         table_known[index] = 1;
       end
       2: schedule[index] = packet_payload[0][4:0];

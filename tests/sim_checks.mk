@@ -2,7 +2,7 @@
 
 SCAN_TOP_NETLIST ?=
 
-.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo sram-pins sram-pins-demo
 
 # Load, capture and unload every chain of both levels
 scan-shift:
@@ -25,3 +25,11 @@ reset-check:
 # Run the reset check with the output stage's busy flag left without reset
 reset-check-demo:
 	tests/reset_check/demo.sh
+
+# Check the BIST order at every SRAM's pins and the composition tables' contents
+sram-pins:
+	tb/sram_pins.sh
+
+# Run the SRAM pin check on RTL copies with the BIST address bit 0 inverted and a reserved table bit stuck at 1
+sram-pins-demo:
+	tb/sram_pins.sh demo

@@ -13,7 +13,7 @@ You run every stage through make. A stage is redone only when the content of one
 | `make LEVEL-floorplan` | die, macros, ports, taps and power grid |
 | `make LEVEL-global` | global placement and scan stitching |
 | `make LEVEL-place` | repair, detailed placement and the placement reports |
-| `make abstract` | the partition's LEF and Liberty views from its placed database |
+| `make abstract` | the partition's LEF, Liberty views and clock latency reports from its final database |
 | `make dematch_partition-cts` | the partition's clock tree, with setup and hold repair |
 | `make LEVEL-route` | global and detailed routing |
 | `make LEVEL-eco` | extraction of the routed database, hold and slew repair on it, and routing of the changes |
@@ -31,15 +31,15 @@ You run every stage through make. A stage is redone only when the content of one
 | floorplan | `flow/floorplan.tcl`, `flow/LEVEL/floorplan.tcl`, `flow/LEVEL/pdn.tcl` | `2_floorplan.odb` |
 | global placement | `flow/global.tcl`, `flow/scan_stitch.tcl` | `3_1_global.odb`, `scan_chains.txt` |
 | placement | `flow/place.tcl`, `flow/report.tcl` | `3_place.odb`, `3_place.v`, `reports/place_*.txt` |
-| abstract | `flow/abstract.tcl` | `dematch_partition.lef`, `dematch_partition_{SS,TT,FF}.lib` |
+| abstract | `flow/abstract.tcl` | `LEVEL.lef`, `LEVEL_{SS,TT,FF}.lib`, `reports/view_latency_{SS,TT,FF}.txt` |
 | clock tree | `flow/cts.tcl`, `flow/LEVEL/clock.tcl` | `4_cts.odb`, `reports/cts_*.txt` |
 | routing | `flow/route.tcl` | `5_1_global.odb`, `5_route.odb`, `reports/route_*` |
-| ECO | `flow/extract.tcl`, `flow/eco.tcl` | `5_route.spef`, `5_eco.odb`, `reports/eco_*` |
+| ECO | `flow/extract.tcl`, `flow/eco_corner.tcl`, `flow/eco.tcl`, `flow/eco_procs.tcl` | `5_route.spef`, `eco_{SS,TT}.tcl`, `5_eco.odb`, `reports/eco_*` |
 | final | `flow/final.tcl` | `6_final.{odb,def,v,gds,spef}`, `reports/final_*.txt` |
 
 Logs go to `build/LEVEL/logs/`.
 
-Settings live in `flow/LEVEL/config.tcl`, grouped by stage. `flow/platform.tcl` names the kit's files and `flow/setup.tcl` reads them.
+`flow/LEVEL/config.tcl` names the level's design, SRAMs and hardened blocks. Every other setting lives in `flow/LEVEL/settings/`, one file for each stage (`synth`, `floorplan`, `global`, `cts`, `route`, `eco`, `final`) and two that several stages share (`layers`, `repair`). A stage script reads its own files with `load_settings`, and its stamp covers only those files, so a floorplan setting no longer reruns synthesis. A setting that a stage reads without loading its file stops the stage as an unknown variable. `flow/platform.tcl` names the kit's files and `flow/setup.tcl` reads them.
 
 ## Synthesis
 
@@ -142,7 +142,7 @@ The tree is built by `clock_tree_synthesis` with a `BUFx12f` root and `BUFx4` an
 
 The clock pins of the three register files (`rclk`, `wclk`) are taken off the clock net first, because the tree builder would otherwise give them a macro tree of their own, clocked apart from the flops. After the tree is built, each register file gets a `BUFx12f` of its own beside its nearest flop, fed from the net that drives that flop's leaf buffer. The register files then sit on the register tree at the depth of a leaf. Joining them straight to the nearest flop's leaf net was tried first, and the long leaf wire clocked them late with a slow edge, which cost hold on their write data at FF.
 
-The flow SDC creates `shift_clk` on the same port as `clk`, and the tree builder stops on a second clock on one pin (CTS-0114). The stage therefore deletes `shift_clk` before the tree is built and reads the SDC again afterwards with `::clock_tree_built` set, which restores it and counts the port budgets from the real clock arrivals. The tree is built with `-apply_ndr none` to avoid ODB-0445 in the repair that follows.
+The flow SDC creates `shift_clk` on the same port as `clk`, and the tree builder stops on a second clock on one pin (CTS-0114). The partition therefore builds its tree under the func constraints (`cts_tree_mode`), which hold `clk` alone, and reads the flow SDC afterwards with `::clock_tree_built` set, which adds `shift_clk` with its clock groups and counts the port budgets from the real clock arrivals. The stage then stops unless `report_checks` finds no path between `clk` and `shift_clk` in either direction, so that no hold buffer serves two clocks that never run together. Deleting `shift_clk` and reading the SDC again, as the stage did up to run R6, left a session in which timing stopped with ORD-2018. The tree is built with `-apply_ndr none` to avoid ODB-0445 in the repair that follows.
 
 Setup is repaired first, then hold with a 10 ps margin at both corners. Because the flow SDC leaves `scan_en` free, the scan shift hops (`QN` to the next flop's `SI`) are timed and repaired at FF like every other hold path.
 
@@ -156,23 +156,23 @@ The script then places its own buffers:
 |---|---|
 | `clk`, from the port down the north channel | three `BUFx12f`, evenly spaced |
 | each multiplexer output to a partition's `clk` pin | one `BUFx12f` at the multiplexer, one 3 um from the pin |
-| `core_clk`, at its root | `BUFx4` balance buffers, one at a time, until the top's registers are clocked no more than 90 ps before the partitions' flops on average, by the placement estimate |
+| `core_clk`, at its root | `BUFx4` balance buffers, one at a time, while the slice's spread of clock arrivals falls at SS or FF, judged on global-route parasitics |
 
 After the tree is built, any sink of a `test_clk` leaf more than 40 um from its buffer moves to a new `BUFx12f` at the far sinks' center. The ring's input synchronizers start by the test pins at the south edge and end at the ring in the spine, and one leaf across that span reached 109 ps of clock-pin slew at TT.
 
-The partitions' own latency is read from `build/dematch_partition/reports/final_latency_SS.txt`, which the partition's final stage writes (181 to 256 ps in run R3). The 90 ps come from run T6, where the balance stopped at equal estimates. Extracted, its top registers were clocked 469 to 540 ps and the partitions' flops 385 to 457 ps at SS, because the estimate had put the top's registers about 31 ps early and the partitions' pins about 46 ps late. The loop now aims 77 ps below the partitions' estimate and stops within half a buffer (13 ps) of that aim.
+The balance runs once the tree buffers are legal. The stage routes globally (about 10 s at the top), times `clk` at SS and FF on the global-route parasitics, and adds a buffer only while the spread from the earliest to the latest clock pin of the slice falls at the worse corner, or holds there and falls at the other. Each partition's pins count with the partition's own latency from `build/dematch_partition/reports/view_latency_{SS,FF}.txt`, which the abstract stage reports in the session that writes the views, with no driver on the clock port. The final stage's latency report counts a `BUFx2` driver on that port and read 30 ps high at SS in run T9. On T9's databases, the shift that the balance wants differed between global-route and extracted arrivals by 0.8 ps at SS and 2.1 ps at FF, although global routing reads every clock stage about 10% slow. The placement estimate, which the balance used up to T9, had been 77 ps off on T6. `scripts/clock_arrivals.tcl` prints the arrivals for such a comparison.
 
 The top's flow SDC leaves hold from `scan_en` and `test_mode` unchecked. Timed from the `clk` edge against the tree, the check asked for 3,582 hold buffers on the scan enable tree and stopped the stage (RSZ-0060).
 
 ### Routing
 
-Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed above the block's M6 supply pins. Every layer loses 30% of its global-route capacity to leave room for the detailed router. After global routing, the stage repairs slew, setup and hold again with global-route parasitics, legalizes and reroutes the changed nets. The setup repair there keeps every buffer, so that the hold buffers from the clock tree stage stay in place. Sign-off wants a buffer behind every input port, so any input port that still drives logic directly gets a `BUFx2` before legalization. The stage writes `5_1_global.odb` before detailed routing starts, so that you can judge a change at global route. The detailed router runs at most 64 iterations and writes its markers to `reports/route_drc.rpt`.
+Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed above the block's M6 supply pins. Every layer loses 30% of its global-route capacity to leave room for the detailed router. After global routing, the stage repairs slew and load with 20% margin, then setup and hold, with global-route parasitics, legalizes and reroutes the changed nets. The setup repair there keeps every buffer, so that the hold buffers from the clock tree stage stay in place. Sign-off wants a buffer behind every input port, so any input port that still drives logic directly gets a `BUFx2` before legalization. The stage writes `5_1_global.odb` before detailed routing starts, so that you can judge a change at global route. The detailed router runs at most 64 iterations and writes its markers to `reports/route_drc.rpt`. The 20% margin is there because extraction put seven broadcast nets of run T9 up to 15% over a slew limit that this repair had met, and the ECO stage swapped their drivers on every run.
 
 ### ECO stage
 
-The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco.tcl` then reads the same database with that extraction at SS and FF. Every hold endpoint under 8 ps of slack gets one `BUFx2` at its pin in each round, for up to four rounds, as long as its setup slack is at least 30 ps. `repair_design` then mends slew and capacitance. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally. The stage writes `5_eco.odb`, which the final stage reads.
+The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally. The stage writes `5_eco.odb`, which the final stage reads.
 
-The top pads to 20 ps rather than 8 ps. Its shift clocks are divided on the ring, and with both corners in one session the FF view takes the slow latency up to the divider, so the stage reads shift-mode hold there as better than sign-off does (+8.2 ps against -4.5 ps on one path of run T8).
+Each corner has a session of its own, as in sign-off. With SS and FF in one session, the shift clocks, which are divided on the ring, took the slow latency up to the divider at FF too, and the stage read shift-mode hold into the partitions at least 37 ps better than sign-off did (run T9). Timed at FF alone, T9's final database gave -16.9 ps on that path, as sign-off did, so the top no longer keeps a wider margin for shift paths.
 
 Detailed routing of the changes can stop on a pin of an untouched net that has lost its access point (DRT-1231), or end with a few shorts beside a new cell. The stage then takes the wires off the nets of the failing pin, or off every net with a cell or a route guide within 2 um of each marker, moves any of its own cells there by ten rows, and routes again, up to four times. Routing a marker's own nets again had given the same shorts.
 

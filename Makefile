@@ -181,18 +181,8 @@ check-ring:
 	  echo "shift ring check rejected $$broken, as it must"; \
 	done
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF, constraints by mode and the chains
-.PHONY: handoff
-handoff: views
-	@for level in $(LEVELS); do \
-	  mkdir -p build/handoff/$$level; \
-	  cp build/$$level/6_final.gds build/$$level/6_final.v build/$$level/6_final.spef build/$$level/$$level.lef \
-	    build/$$level/$${level}_SS.lib build/$$level/$${level}_TT.lib build/$$level/$${level}_FF.lib \
-	    build/$$level/scan_chains.txt build/handoff/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.capture.sdc \
-	    constraints/$$level.bist.sdc constraints/$$level.common.sdc build/handoff/$$level/; \
-	  echo "handoff: build/handoff/$$level"; \
-	done
+# Hand-off views of both levels, read back after they are written
+include scripts/handoff.mk
 
 # Whole sign-off: both levels to GDS, the sign-off command on each with its figures recorded, and the
 # project's own checks. A level's sign-off reruns when the content of its layout, views or sources

@@ -338,17 +338,39 @@ session of its own:
 The last check compares two records, one written by the constraint session
 with the source SDC loaded and one by the readback. Each lists the clocks with
 their waveforms and sources, the case value and the worst setup and hold slack
-of each port, and the WNS and TNS of the design. The two must be equal. They differ if a clock,
-generated clock, case analysis, exception or port delay was lost. Any warning
-or error of a session fails the readback, except those that the kit's own
-files raise, which ``scripts/handoff/run.py`` lists with their reasons. The
-fill, decap and tap cells become black boxes in OpenSTA, because they have no
-timing views, and that warning is accepted for them only.
+of each port, and the WNS and TNS of the design. The two must be equal, and
+they differ if a clock, generated clock, case analysis, exception or port
+delay was lost. Any warning or error of a session fails the readback, except
+those that the kit's own files raise, which ``scripts/handoff/run.py`` lists
+with their reasons. The fill, decap and tap cells become black boxes in
+OpenSTA, because they have no timing views, and that warning is accepted for
+them only.
 
 ``make handoff-demo`` copies the partition's views to ``build/handoff-demo``,
 cuts the LEF to its first half and expects the LEF readback to fail. It then
 renames ``rst_n`` in the copy's func constraints and expects the func readback
 to fail on the missing port.
+
+On runs R6 and T9, with the views already written, ``make handoff`` took
+12 minutes for the partition and 5 for the top, at four threads. Most of it
+goes to the OpenSTA and OpenROAD sessions, eight a level, which each read the
+cells and the SPEF at three corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Partition (R6)
+     - Top (T9)
+   * - extraction
+     - 0.5 min
+     - 0.2 min
+   * - constraints, four modes
+     - 6.5 min
+     - 2.8 min
+   * - readback
+     - 5.2 min
+     - 2.3 min
 
 Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs

@@ -1,0 +1,351 @@
+Firn-DDM chip integration
+=========================
+
+``firn_ddm`` is delivered as one hard block: four ``dematch_partition``
+copies in two rows on either side of a west-to-east spine, with the top's
+logic and the two sign SRAMs in the spine. Its signals use M1 to M7 and its
+power mesh M8 and M9. You place it on your floorplan, route to its pins at
+the four edges, land your bumps and your M8 and M9 mesh on its supply
+straps, and time it with its hand-off views. What the ports do is specified
+in ``interface.rst``, and the floorplan and clocking are derived in
+``plan.rst``. Every measured figure below stands in the table at the end,
+with the run that measured it.
+
+Outline and placement
+---------------------
+
+The outline is given in the figures table. The slice's own rows and tracks
+start at its origin with the kit's offsets, so place its origin at a
+multiple of 1.728 um in x and 2.16 um in y. That keeps its rows (0.054 um
+sites, 0.54 um row pairs) and its M4, M5 and M7 pin tracks (0.048, 0.048 and
+0.064 um pitch) on your grid, provided your chip takes the kit's track
+offsets from its own origin. Place it unrotated (R0), as it was signed off.
+Any other orientation moves the pin edges and changes which bump lands on
+which strap, so the IR check must be run again.
+
+The abstract (``firn_ddm.lef``) is written with bloated obstructions, which
+cover every layer that the slice uses over the area it occupies, except at
+the pins, as the partition's abstract does on M1 to M6. None of your signals
+can therefore cross the slice. Inside, the partitions keep a 2.5 um halo and
+the sign SRAMs a 1.5 um halo, and the slice's own cells keep 1.08 um off its
+outline. The project sets no halo around the slice, so use your usual macro
+halo. Keep your macros out of the space in front of each pin group, which
+your router needs for the fan-out. The south group is the densest, with 220
+pins in 8.5 um on two layers.
+
+Pins
+----
+
+All signal pins lie on the outline. Positions are pin centres from the
+slice's origin. Timing is at the slice's pins, counted from the mean arrival
+of ``clk`` at its port registers (``constraints.rst``, "Top port budgets").
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+     - Timing
+   * - ``in_valid``, ``in_label[31:0]``, ``in_sign[15:0]``
+     - 49
+     - west
+     - M4, 0.084 x 0.024 um
+     - x 0.042, y 140.460 to 142.764 at a 0.048 pitch, ``in_valid`` lowest
+     - ``clk``, input delay at most 650 ps
+   * - ``out_valid``, ``out_start``, ``out_misfit``, ``out_data[63:0]``
+     - 67
+     - east
+     - M4, 0.084 x 0.024 um
+     - x 328.278, y 141.612 to 144.780 at a 0.048 pitch, ``out_valid``
+       lowest
+     - ``clk``, output delay at most 500 ps
+   * - ``clk``, ``rst_n``
+     - 2
+     - north
+     - M5, 0.024 x 0.084 um
+     - y 283.458, x 164.124 (``clk``) and 164.172
+     - ``rst_n`` asynchronous
+   * - ``test_clk``, ``test_shift``, ``test_rst_n``, ``bist_fail``,
+       ``bist_start``, ``bist_done``, ``test_mode``, ``scan_en``
+     - 8
+     - south
+     - M5, 0.024 x 0.084 um
+     - y 0.042, x 164.508 to 165.660 in that order
+     - ``bist_*`` outputs on ``clk`` (500 ps), the inputs asynchronous or
+       static
+   * - ``scan_in`` and ``scan_out`` bits 0 to 33 and 58 to 81 (groups 0, 1
+       and 3)
+     - 116
+     - south
+     - M5, 0.024 x 0.084 um
+     - y 0.042, x 159.948 to 165.852
+     - group's shift phase, 4 ns each way
+   * - ``scan_in`` and ``scan_out`` bits 34 to 57 and 82 to 105 (groups 2
+       and 4)
+     - 96
+     - south
+     - M7, 0.032 x 0.069 um
+     - y 0.034, x 162.320 to 168.400
+     - group's shift phase, 4 ns each way
+   * - ``VDD``, ``VSS``
+     - straps
+     - whole outline
+     - M9
+     - see below
+     -
+
+The exact position of every pin is in the LEF and in ``6_final.def``.
+
+Power
+-----
+
+The supply pins are the slice's M9 straps, 1.6 um wide, vertical and over
+the full height. The M8 straps are horizontal, of the same width and pitch,
+and also reach the outline. On both layers VDD and VSS run in pairs at a
+5.4 um pitch, 0.4 um apart, with VSS centres at 3.08 + 5.4k um and VDD
+centres at 5.08 + 5.4k um from the origin (x on M9, y on M8). Continue your
+M8 and M9 mesh on the same centres, so that your straps meet the slice's at
+its outline.
+
+The IR figures in ``power.rst`` assume bumps on a 50 um grid that starts at
+(25, 25) um from the slice's origin, seven columns by six rows, with VDD and
+VSS alternating and VDD at (25, 25). Each bump's 16 um pad feeds every M9
+strap of its net under it. ``signoff/bump_sources.py`` writes these feed
+points into the ``[power]`` table of ``signoff/firn_ddm.toml``. Land your
+bumps on the same positions and nets. If your bump grid differs, write the
+feed points again for your grid and run sign-off's ir check and
+``make checks-ir``. The figures are measured with ideal supplies at the
+bumps, so the drop in the package and the bumps comes on top of them.
+
+Clocks
+------
+
+``clk`` enters at the north pin and runs down the channel between
+``u_partition0`` and ``u_partition1`` through three ``BUFx12f`` to the five
+group multiplexers at the middle of the spine's south edge, which feed the
+top's tree and the four partitions' trees. The figures table gives the
+insertion delay from the pin to the flops and the mean arrival at the port
+registers. The ``in_*`` and ``out_*`` budgets count from that mean arrival,
+so balance your tree so that the flops that drive ``in_*`` and sample
+``out_*`` are clocked at the same time as the slice's port registers. Any
+difference comes out of the 650 ps and 500 ps. Sign-off holds every port
+register within 50 ps of the mean and the slice's own skew within 100 ps.
+No clock leaves the slice.
+
+``test_clk`` enters at the south pin and clocks only the shift ring and its
+synchronizers. It is asynchronous to ``clk``, so it needs no balance against
+your tree.
+
+Resets and configuration
+------------------------
+
+Bring the slice up in this order:
+
+1. Hold ``test_mode``, ``scan_en``, ``test_shift`` and ``bist_start`` low,
+   and run ``clk`` and ``test_clk``.
+2. Hold ``rst_n`` low for at least four ``clk`` edges, and ``test_rst_n`` low
+   for at least three ``test_clk`` edges. The two resets are independent and
+   may overlap in any order. Each is released through two register stages
+   of its own clock.
+3. From the second edge after ``rst_n`` is sampled high, the slice accepts
+   beats. Write every profile that the schedule will name, and the schedule,
+   with configuration packets on the ``in_*`` pins (``interface.rst``,
+   "Configuration packets") before the first block.
+
+``rst_n`` alone clears the blocks in flight and sets the schedule back to
+one entry, profile 0, but keeps the composition tables. A BIST run restarts
+the data path as ``rst_n`` does and leaves every table word zero, so after it
+you must write the profiles and the schedule again. Scan test leaves every
+SRAM unknown and the sign delay undefined, so after it you must apply
+``rst_n`` in func mode before you configure the slice.
+
+Test pins
+---------
+
+The procedures for each mode are in ``test.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - func
+     - shift
+     - capture
+     - bist
+   * - ``test_mode``
+     - 0
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 0
+     - 1
+     - 0
+     - 0
+   * - ``test_shift``
+     - 0
+     - high during a load
+     - 0
+     - 0
+   * - ``test_clk``
+     - may stop with the ring parked
+     - 500 MHz
+     - may stop with the ring parked
+     - may stop with the ring parked
+   * - ``test_rst_n``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scan_in``
+     - tie low
+     - tester
+     - held
+     - tie low
+   * - ``scan_out``
+     - unused, toggles with the flops
+     - tester
+     - unused
+     - unused
+   * - ``bist_start``
+     - 0
+     - 0
+     - 0
+     - rising edge starts a run
+   * - ``bist_done``, ``bist_fail``
+     - hold the last run's result, low after ``rst_n``
+     - undefined
+     - undefined
+     - result at the end of the run
+
+``test_mode`` and ``scan_en`` select the clock of every group, so you must
+change them only with ``clk`` low and the ring parked.
+
+Views for chip timing
+---------------------
+
+``make handoff`` copies the views of each level into
+``build/handoff/LEVEL``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Use
+   * - ``6_final.gds``
+     - layout. The kit has no layout of the SRAMs, so their cells are empty
+       and you must merge your own SRAM layouts
+   * - ``firn_ddm.lef``
+     - abstract with pins and obstructions, for your floorplan and router
+   * - ``firn_ddm_SS.lib``, ``firn_ddm_TT.lib``, ``firn_ddm_FF.lib``
+     - timing models written from the routed and extracted layout with the
+       clock propagated, so their arcs carry the clock latency, for your
+       implementation
+   * - ``6_final.v``
+     - netlist, which instantiates ``dematch_partition`` from the partition's
+       folder and the SRAMs
+   * - ``6_final.spef``
+     - parasitics. The kit's extraction rules have one RC corner, so this
+       file serves SS, TT and FF
+   * - ``firn_ddm.func.sdc``, ``.shift.sdc``, ``.capture.sdc``, ``.bist.sdc``
+       and ``.common.sdc``
+     - constraints by mode. Each mode file reads the common one
+   * - ``scan_chains.txt``
+     - chain order and polarity
+
+For sign-off timing of your chip, read both levels' netlists and SPEF files
+flat, one corner a session, as ``scripts/checks/flat_sta.tcl`` does. The
+Liberty models are for implementation, and they time every path between the
+pins with that corner's latency. The common SDC takes ``at_mean_arrival`` from
+the sign-off command's ``sdc.tcl``, so outside this project you must supply
+that procedure or set your own port budgets, which at the chip replace the
+slice's anyway.
+
+The SRAMs have typical views only, which every corner reads with a 10%
+derate. Every timing figure of a path that touches an SRAM, in the Liberty
+models, in the flat timing and in sign-off, is therefore an estimate, and so
+is every power and IR figure.
+
+Figures
+-------
+
+Sign-off figures are from ``build/signoff/LEVEL/report.json``, and the flat
+figures from ``scripts/checks/clock_skew.py`` on the sessions in
+``build/checks/flat/firn_ddm`` (T9 with R6 flat).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+     - Source
+   * - Outline
+     - 328.32 x 283.50 um, 93,078.7 um2, aspect 1.16, core margin 1.08 um
+     - T9
+     - sign-off placement
+   * - Partition outline
+     - 149.904 x 117.180 um, R0 in the north row and MX in the south row
+     - R6, T9
+     - sign-off placement, ``6_final.def``
+   * - Placed cells
+     - 12,920 at the top and 53,945 in each partition
+     - T9, R6
+     - sign-off placement
+   * - Signal pins
+     - 338
+     - T9
+     - ``build/firn_ddm/6_final.def``
+   * - Supply straps on M9
+     - 60 of VDD, 61 of VSS
+     - T9
+     - ``build/firn_ddm/6_final.def``
+   * - Bumps and feed points
+     - 42 bumps, 21 of each net, with 63 VDD and 66 VSS feed points
+     - T9
+     - ``signoff/firn_ddm.toml``
+   * - Supply current, functional workload and 1.25 times it
+     - 340 and 425 mA (214.45 mW at 0.63 V), estimate
+     - T9 with R6
+     - sign-off power
+   * - Slice static drop at 1.25 times functional power (VDD / VSS)
+     - 2.43 / 2.45% of 0.63 V, limit 3%, estimate
+     - T9 with R6
+     - ``power.rst``
+   * - ``clk`` insertion delay, pin to flops and SRAM clock pins
+     - 360.3 to 447.0 ps at SS, 216.1 to 277.7 ps at FF
+     - T9 with R6
+     - ``clock_skew.py``
+   * - ``clk`` mean arrival at the port registers
+     - 390.5 ps at SS, 296.5 ps at TT, 243.0 ps at FF
+     - T9
+     - sign-off clocks
+   * - Port registers' spread from the mean, limit 50 ps
+     - 26.9 ps at SS, 24.3 ps at TT, 23.4 ps at FF
+     - T9
+     - sign-off clocks
+   * - Slice skew of ``clk``, limit 100 ps
+     - 86.7 ps at SS, 61.6 ps at FF
+     - T9 with R6
+     - ``clock_skew.py``
+   * - ``test_clk`` mean arrival at the ring
+     - 113.8 ps at SS, 84.2 ps at TT, 67.9 ps at FF
+     - T9
+     - sign-off clocks
+   * - Worst setup, func and capture at SS
+     - +32.4 ps, ``in_label[22]`` to ``label[22]_reg``
+     - T9
+     - sign-off slack
+   * - Worst hold, shift at FF
+     - -16.9 ps, ``scan_in[34]`` to ``u_partition1/scan_in[0]``, listed in
+       ``signoff/pending``, met flat (+8.1 ps)
+     - T9
+     - sign-off slack, ``flat_timing.py``
+
+The top's LEF and Liberty models were not yet written for run T9
+(``build/firn_ddm`` holds the layout only), so the pin table is taken from
+``6_final.def`` and ``flow/firn_ddm/floorplan.tcl``. ``make handoff`` writes
+them.

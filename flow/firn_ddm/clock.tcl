@@ -78,6 +78,36 @@ foreach net [$block getNets] {
     -buffer_name clksplit_$split -net_name clknet_split_$split
 }
 
+# Strengthen the driver of every net that reaches two or more partitions. These broadcast nets run
+# 150 um and more, and repair_design leaves them alone on global-route parasitics, even at 20% slew
+# margin. In run T10 extraction put seven of them over the slew limit, and the ECO's own routing took
+# another from 317 to 383 ps. A buffer is swapped for a BUFx6f, and any other driver gets one beside it.
+set strengthened 0
+foreach net [$block getNets] {
+  set partitions {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$inst getMaster] isBlock] && [lsearch -exact $hardened [[$inst getMaster] getName]] >= 0} {
+      lappend partitions [$inst getName]
+    }
+  }
+  if {$driver eq "" || [llength [lsort -unique $partitions]] < 2} {
+    continue
+  }
+  set driver_inst [$driver getInst]
+  incr strengthened
+  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]L?)$} [[$driver_inst getMaster] getName] -> flavour]} {
+    replace_cell [sta::find_instance [string map {\\ {}} [$driver_inst getName]]] BUFx6f_ASAP7_75t_$flavour
+  } else {
+    insert_buffer -net [sta::find_net [string map {\\ {}} [$net getName]]] -buffer_cell BUFx6f_ASAP7_75t_R -location [pin_location $driver] \
+      -buffer_name broadcast_$strengthened -net_name broadcast_net_$strengthened
+  }
+}
+puts "CTS: $strengthened drivers of nets into two or more partitions strengthened"
+
 # Buffer the trunk from the clk port down the north channel to the group multiplexers
 set mux_box [[$block findInst u_test_clocking.u_group_mux0.u_mux] getBBox]
 set mux_location [list [ord::dbu_to_microns [expr {([$mux_box xMin] + [$mux_box xMax]) / 2}]] \

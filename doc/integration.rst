@@ -227,42 +227,44 @@ change them only with ``clk`` low and the ring parked.
 Views for chip timing
 ---------------------
 
-``make handoff`` copies the views of each level into
-``build/handoff/LEVEL``:
+``make handoff`` writes the views of each level into ``build/handoff/LEVEL``
+and reads every one of them back in OpenROAD, KLayout or OpenSTA. It fails
+on any error and on any warning of a missing object.
 
 .. list-table::
    :header-rows: 1
 
    * - File
      - Use
-   * - ``6_final.gds``
+   * - ``firn_ddm.gds``
      - layout. The kit has no layout of the SRAMs, so their cells are empty
        and you must merge your own SRAM layouts
    * - ``firn_ddm.lef``
-     - abstract with pins and obstructions, for your floorplan and router
+     - abstract with pins, obstructions by layer and the VDD and VSS pins,
+       for your floorplan and router
    * - ``firn_ddm_SS.lib``, ``firn_ddm_TT.lib``, ``firn_ddm_FF.lib``
-     - timing models written from the routed and extracted layout with the
-       clock propagated, so their arcs carry the clock latency, for your
-       implementation
-   * - ``6_final.v``
-     - netlist, which instantiates ``dematch_partition`` from the partition's
-       folder and the SRAMs
-   * - ``6_final.spef``
+     - timing models written from the routed and extracted layout, one corner
+       a session and with no driver on the clock port, so their arcs carry
+       the clock latency of their own corner
+   * - ``firn_ddm.v``
+     - netlist, which instantiates ``dematch_partition`` and the SRAMs
+   * - ``firn_ddm.spef``
      - parasitics. The kit's extraction rules have one RC corner, so this
        file serves SS, TT and FF
    * - ``firn_ddm.func.sdc``, ``.shift.sdc``, ``.capture.sdc``, ``.bist.sdc``
-       and ``.common.sdc``
-     - constraints by mode. Each mode file reads the common one
-   * - ``scan_chains.txt``
-     - chain order and polarity
+     - constraints by mode, each complete in itself. The port budgets are
+       resolved to plain ``set_input_delay`` and ``set_output_delay``
+       commands, referenced to a clock pin where the budget follows the
+       tree, so they read in a plain OpenSTA session
+   * - ``scan_chains.txt``, ``slice_chains.tsv``
+     - chain order and polarity of the level, and one row for each of the
+       slice's 106 chains with its ports, group, shift clock, length and end
+       registers
 
 For sign-off timing of your chip, read both levels' netlists and SPEF files
 flat, one corner a session, as ``scripts/checks/flat_sta.tcl`` does. The
 Liberty models are for implementation, and they time every path between the
-pins with that corner's latency. The common SDC takes ``at_mean_arrival`` from
-the sign-off command's ``sdc.tcl``, so outside this project you must supply
-that procedure or set your own port budgets, which at the chip replace the
-slice's anyway.
+pins with that corner's latency.
 
 The SRAMs have typical views only, which every corner reads with a 10%
 derate. Every timing figure of a path that touches an SRAM, in the Liberty

@@ -13,6 +13,7 @@ parser.add_argument("toml_file")
 parser.add_argument("--layer", default="M9")
 parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0)
+parser.add_argument("--check", action="store_true", help="compare the table with the layout and write nothing")
 args = parser.parse_args()
 
 # Read the top's layout
@@ -66,6 +67,7 @@ while y < die.yMax():
 # Replace the generated table at the end of the configuration
 with open(args.toml_file) as source:
     text = source.read()
+table = text[text.index(MARKER):] if MARKER in text else ""
 if MARKER in text:
     text = text[: text.index(MARKER)]
 lines = [MARKER, "[power]"]
@@ -74,6 +76,13 @@ for name, where in points.items():
     lines += [f'  ["{args.layer}", {x:.3f}, {y:.3f}],' for x, y in where]
     lines.append("]")
     print(f"{name}: {len(where)} feed points")
+
+# Compare only, so that a sign-off run never starts with feed points of another layout
+if args.check:
+    if table.rstrip("\n") != "\n".join(lines):
+        sys.exit(f"{args.toml_file}: the bump feed points do not match {args.odb_file}; run signoff/bump_sources.py again")
+    print(f"{args.toml_file}: the bump feed points match {args.odb_file}")
+    sys.exit(0)
 with open(args.toml_file, "w") as target:
     target.write(text.rstrip("\n") + "\n\n" + "\n".join(lines) + "\n")
 print(f"wrote {args.toml_file}")

@@ -124,8 +124,6 @@ sources.VDD = [
   ["M9", 231.880, 25.000],
   ["M9", 226.480, 25.000],
   ["M9", 221.080, 25.000],
-  ["M9", 323.680, 25.000],
-  ["M9", 318.280, 25.000],
   ["M9", 80.680, 75.000],
   ["M9", 75.280, 75.000],
   ["M9", 69.880, 75.000],
@@ -145,8 +143,6 @@ sources.VDD = [
   ["M9", 231.880, 125.000],
   ["M9", 226.480, 125.000],
   ["M9", 221.080, 125.000],
-  ["M9", 323.680, 125.000],
-  ["M9", 318.280, 125.000],
   ["M9", 80.680, 175.000],
   ["M9", 75.280, 175.000],
   ["M9", 69.880, 175.000],
@@ -166,18 +162,16 @@ sources.VDD = [
   ["M9", 231.880, 225.000],
   ["M9", 226.480, 225.000],
   ["M9", 221.080, 225.000],
-  ["M9", 323.680, 225.000],
-  ["M9", 318.280, 225.000],
-  ["M9", 80.680, 275.000],
-  ["M9", 75.280, 275.000],
-  ["M9", 69.880, 275.000],
-  ["M9", 182.740, 275.000],
-  ["M9", 177.880, 275.000],
-  ["M9", 172.480, 275.000],
-  ["M9", 167.440, 275.000],
-  ["M9", 280.480, 275.000],
-  ["M9", 275.080, 275.000],
-  ["M9", 269.680, 275.000],
+  ["M9", 80.680, 272.550],
+  ["M9", 75.280, 272.550],
+  ["M9", 69.880, 272.550],
+  ["M9", 182.740, 272.550],
+  ["M9", 177.880, 272.550],
+  ["M9", 172.480, 272.550],
+  ["M9", 167.440, 272.550],
+  ["M9", 280.480, 272.550],
+  ["M9", 275.080, 272.550],
+  ["M9", 269.680, 272.550],
 ]
 sources.VSS = [
   ["M9", 78.680, 25.000],
@@ -199,9 +193,6 @@ sources.VSS = [
   ["M9", 229.880, 75.000],
   ["M9", 224.480, 75.000],
   ["M9", 219.080, 75.000],
-  ["M9", 327.080, 75.000],
-  ["M9", 321.680, 75.000],
-  ["M9", 317.040, 75.000],
   ["M9", 78.680, 125.000],
   ["M9", 73.280, 125.000],
   ["M9", 67.880, 125.000],
@@ -221,9 +212,6 @@ sources.VSS = [
   ["M9", 229.880, 175.000],
   ["M9", 224.480, 175.000],
   ["M9", 219.080, 175.000],
-  ["M9", 327.080, 175.000],
-  ["M9", 321.680, 175.000],
-  ["M9", 317.040, 175.000],
   ["M9", 78.680, 225.000],
   ["M9", 73.280, 225.000],
   ["M9", 67.880, 225.000],
@@ -233,17 +221,14 @@ sources.VSS = [
   ["M9", 278.480, 225.000],
   ["M9", 273.080, 225.000],
   ["M9", 267.740, 225.000],
-  ["M9", 30.080, 275.000],
-  ["M9", 24.680, 275.000],
-  ["M9", 19.280, 275.000],
-  ["M9", 132.440, 275.000],
-  ["M9", 127.280, 275.000],
-  ["M9", 121.880, 275.000],
-  ["M9", 117.140, 275.000],
-  ["M9", 229.880, 275.000],
-  ["M9", 224.480, 275.000],
-  ["M9", 219.080, 275.000],
-  ["M9", 327.080, 275.000],
-  ["M9", 321.680, 275.000],
-  ["M9", 317.040, 275.000],
+  ["M9", 30.080, 272.550],
+  ["M9", 24.680, 272.550],
+  ["M9", 19.280, 272.550],
+  ["M9", 132.440, 272.550],
+  ["M9", 127.280, 272.550],
+  ["M9", 121.880, 272.550],
+  ["M9", 117.140, 272.550],
+  ["M9", 229.880, 272.550],
+  ["M9", 224.480, 272.550],
+  ["M9", 219.080, 272.550],
 ]

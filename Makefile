@@ -189,7 +189,7 @@ include scripts/handoff.mk
 # changes. With -j2 the partition's sign-off runs beside the top's flow; the top's waits for it,
 # because both write runs/signoff.csv.
 SIGNOFF_THREADS ?= 6
-SIGNOFF_SOURCES := rtl tb sim tests model constraints designs signoff/pending
+SIGNOFF_SOURCES := rtl tb sim tests model designs signoff/pending
 .PHONY: signoff signoff-dematch_partition signoff-firn_ddm
 signoff: build/signoff/dematch_partition.status build/signoff/firn_ddm.status
 	@status=0; \
@@ -210,7 +210,8 @@ define signoff_rules
 signoff-$(1): build/signoff/$(1).status
 build/signoff/stamps/$(1): $$(VIEWS_$(1)) build/$(1)/6_final.gds build/$(1)/6_final.v $$(BLOCKS_$(1)) $$(GDS_$(1)) FORCE
 	@scripts/stamp $$@ build/$(1)/1_synth.v build/$(1)/6_final.odb build/$(1)/6_final.gds build/$(1)/6_final.v \
-	  build/$(1)/6_final.spef $$(VIEWS_$(1)) $$(BLOCKS_$(1)) $$(GDS_$(1)) $(SIGNOFF_SOURCES) signoff/$(1).toml signoff/$(1).limits.toml
+	  build/$(1)/6_final.spef $$(VIEWS_$(1)) $$(BLOCKS_$(1)) $$(GDS_$(1)) $(SIGNOFF_SOURCES) \
+	  $$(wildcard constraints/$(1).*.sdc) signoff/$(1).toml signoff/$(1).limits.toml
 build/signoff/$(1).status: build/signoff/stamps/$(1)
 	$(SIGNOFF_PRECHECK_$(1))
 	signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) --record --out build/signoff/$(1); echo $$$$? > $$@

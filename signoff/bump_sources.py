@@ -37,16 +37,19 @@ for name in straps:
             straps[name].append((box.xMin(), box.yMin(), box.xMax(), box.yMax()))
     print(f"{name}: {len(straps[name])} straps on {args.layer}")
 
-# Place a point on every strap under each bump's pad
+# Center the bump grid on the outline with as many bumps as its pads fit in each direction, and
+# place a point on every strap under each pad. Anchored at half a pitch from the origin, the grid
+# left T11's 321 um die without an east column, and the sign SRAMs there read 2.08% of drop.
 points = {"VDD": [], "VSS": []}
 half_pad = args.pad / 2 * units
 pitch = args.pitch * units
-row = 0
-y = pitch / 2
-while y < die.yMax():
-    column = 0
-    x = pitch / 2
-    while x < die.xMax():
+columns = int((die.xMax() - 2 * half_pad) // pitch) + 1
+rows = int((die.yMax() - 2 * half_pad) // pitch) + 1
+print(f"{columns} x {rows} bumps")
+for row in range(rows):
+    y = (die.yMax() - (rows - 1) * pitch) / 2 + row * pitch
+    for column in range(columns):
+        x = (die.xMax() - (columns - 1) * pitch) / 2 + column * pitch
         name = "VDD" if (row + column) % 2 == 0 else "VSS"
         found = 0
         for x0, y0, x1, y1 in straps[name]:
@@ -59,10 +62,6 @@ while y < die.yMax():
                 found += 1
         if found == 0:
             sys.exit(f"no {name} strap on {args.layer} under the bump at ({x / units:.1f}, {y / units:.1f}) um")
-        column += 1
-        x += pitch
-    row += 1
-    y += pitch
 
 # Replace the generated table at the end of the configuration
 with open(args.toml_file) as source:

@@ -115,120 +115,144 @@ reason = "the chains are stitched by location after placement, and the scan port
 # Bump feed points, written by signoff/bump_sources.py from the top's layout
 [power]
 sources.VDD = [
-  ["M9", 32.080, 25.000],
-  ["M9", 26.680, 25.000],
-  ["M9", 21.280, 25.000],
-  ["M9", 129.280, 25.000],
-  ["M9", 123.880, 25.000],
-  ["M9", 118.480, 25.000],
-  ["M9", 231.880, 25.000],
-  ["M9", 226.480, 25.000],
-  ["M9", 221.080, 25.000],
-  ["M9", 80.680, 75.000],
-  ["M9", 75.280, 75.000],
-  ["M9", 69.880, 75.000],
-  ["M9", 182.740, 75.000],
-  ["M9", 177.880, 75.000],
-  ["M9", 172.480, 75.000],
-  ["M9", 167.440, 75.000],
-  ["M9", 280.480, 75.000],
-  ["M9", 275.080, 75.000],
-  ["M9", 269.680, 75.000],
-  ["M9", 32.080, 125.000],
-  ["M9", 26.680, 125.000],
-  ["M9", 21.280, 125.000],
-  ["M9", 129.280, 125.000],
-  ["M9", 123.880, 125.000],
-  ["M9", 118.480, 125.000],
-  ["M9", 231.880, 125.000],
-  ["M9", 226.480, 125.000],
-  ["M9", 221.080, 125.000],
-  ["M9", 80.680, 175.000],
-  ["M9", 75.280, 175.000],
-  ["M9", 69.880, 175.000],
-  ["M9", 182.740, 175.000],
-  ["M9", 177.880, 175.000],
-  ["M9", 172.480, 175.000],
-  ["M9", 167.440, 175.000],
-  ["M9", 280.480, 175.000],
-  ["M9", 275.080, 175.000],
-  ["M9", 269.680, 175.000],
-  ["M9", 32.080, 225.000],
-  ["M9", 26.680, 225.000],
-  ["M9", 21.280, 225.000],
-  ["M9", 129.280, 225.000],
-  ["M9", 123.880, 225.000],
-  ["M9", 118.480, 225.000],
-  ["M9", 231.880, 225.000],
-  ["M9", 226.480, 225.000],
-  ["M9", 221.080, 225.000],
-  ["M9", 80.680, 272.550],
-  ["M9", 75.280, 272.550],
-  ["M9", 69.880, 272.550],
-  ["M9", 182.740, 272.550],
-  ["M9", 177.880, 272.550],
-  ["M9", 172.480, 272.550],
-  ["M9", 167.440, 272.550],
-  ["M9", 280.480, 272.550],
-  ["M9", 275.080, 272.550],
-  ["M9", 269.680, 272.550],
+  ["M9", 15.880, 14.050],
+  ["M9", 10.480, 14.050],
+  ["M9", 5.080, 14.050],
+  ["M9", 118.084, 14.050],
+  ["M9", 113.080, 14.050],
+  ["M9", 107.680, 14.050],
+  ["M9", 102.784, 14.050],
+  ["M9", 215.680, 14.050],
+  ["M9", 210.280, 14.050],
+  ["M9", 204.880, 14.050],
+  ["M9", 317.984, 14.050],
+  ["M9", 312.880, 14.050],
+  ["M9", 307.480, 14.050],
+  ["M9", 302.684, 14.050],
+  ["M9", 64.480, 64.050],
+  ["M9", 59.080, 64.050],
+  ["M9", 53.680, 64.050],
+  ["M9", 167.080, 64.050],
+  ["M9", 161.680, 64.050],
+  ["M9", 156.280, 64.050],
+  ["M9", 264.280, 64.050],
+  ["M9", 258.880, 64.050],
+  ["M9", 253.480, 64.050],
+  ["M9", 15.880, 114.050],
+  ["M9", 10.480, 114.050],
+  ["M9", 5.080, 114.050],
+  ["M9", 118.084, 114.050],
+  ["M9", 113.080, 114.050],
+  ["M9", 107.680, 114.050],
+  ["M9", 102.784, 114.050],
+  ["M9", 215.680, 114.050],
+  ["M9", 210.280, 114.050],
+  ["M9", 204.880, 114.050],
+  ["M9", 317.984, 114.050],
+  ["M9", 312.880, 114.050],
+  ["M9", 307.480, 114.050],
+  ["M9", 302.684, 114.050],
+  ["M9", 64.480, 164.050],
+  ["M9", 59.080, 164.050],
+  ["M9", 53.680, 164.050],
+  ["M9", 167.080, 164.050],
+  ["M9", 161.680, 164.050],
+  ["M9", 156.280, 164.050],
+  ["M9", 264.280, 164.050],
+  ["M9", 258.880, 164.050],
+  ["M9", 253.480, 164.050],
+  ["M9", 15.880, 214.050],
+  ["M9", 10.480, 214.050],
+  ["M9", 5.080, 214.050],
+  ["M9", 118.084, 214.050],
+  ["M9", 113.080, 214.050],
+  ["M9", 107.680, 214.050],
+  ["M9", 102.784, 214.050],
+  ["M9", 215.680, 214.050],
+  ["M9", 210.280, 214.050],
+  ["M9", 204.880, 214.050],
+  ["M9", 317.984, 214.050],
+  ["M9", 312.880, 214.050],
+  ["M9", 307.480, 214.050],
+  ["M9", 302.684, 214.050],
+  ["M9", 64.480, 264.050],
+  ["M9", 59.080, 264.050],
+  ["M9", 53.680, 264.050],
+  ["M9", 167.080, 264.050],
+  ["M9", 161.680, 264.050],
+  ["M9", 156.280, 264.050],
+  ["M9", 264.280, 264.050],
+  ["M9", 258.880, 264.050],
+  ["M9", 253.480, 264.050],
 ]
 sources.VSS = [
-  ["M9", 78.680, 25.000],
-  ["M9", 73.280, 25.000],
-  ["M9", 67.880, 25.000],
-  ["M9", 181.280, 25.000],
-  ["M9", 175.880, 25.000],
-  ["M9", 170.480, 25.000],
-  ["M9", 278.480, 25.000],
-  ["M9", 273.080, 25.000],
-  ["M9", 267.740, 25.000],
-  ["M9", 30.080, 75.000],
-  ["M9", 24.680, 75.000],
-  ["M9", 19.280, 75.000],
-  ["M9", 132.440, 75.000],
-  ["M9", 127.280, 75.000],
-  ["M9", 121.880, 75.000],
-  ["M9", 117.140, 75.000],
-  ["M9", 229.880, 75.000],
-  ["M9", 224.480, 75.000],
-  ["M9", 219.080, 75.000],
-  ["M9", 78.680, 125.000],
-  ["M9", 73.280, 125.000],
-  ["M9", 67.880, 125.000],
-  ["M9", 181.280, 125.000],
-  ["M9", 175.880, 125.000],
-  ["M9", 170.480, 125.000],
-  ["M9", 278.480, 125.000],
-  ["M9", 273.080, 125.000],
-  ["M9", 267.740, 125.000],
-  ["M9", 30.080, 175.000],
-  ["M9", 24.680, 175.000],
-  ["M9", 19.280, 175.000],
-  ["M9", 132.440, 175.000],
-  ["M9", 127.280, 175.000],
-  ["M9", 121.880, 175.000],
-  ["M9", 117.140, 175.000],
-  ["M9", 229.880, 175.000],
-  ["M9", 224.480, 175.000],
-  ["M9", 219.080, 175.000],
-  ["M9", 78.680, 225.000],
-  ["M9", 73.280, 225.000],
-  ["M9", 67.880, 225.000],
-  ["M9", 181.280, 225.000],
-  ["M9", 175.880, 225.000],
-  ["M9", 170.480, 225.000],
-  ["M9", 278.480, 225.000],
-  ["M9", 273.080, 225.000],
-  ["M9", 267.740, 225.000],
-  ["M9", 30.080, 272.550],
-  ["M9", 24.680, 272.550],
-  ["M9", 19.280, 272.550],
-  ["M9", 132.440, 272.550],
-  ["M9", 127.280, 272.550],
-  ["M9", 121.880, 272.550],
-  ["M9", 117.140, 272.550],
-  ["M9", 229.880, 272.550],
-  ["M9", 224.480, 272.550],
-  ["M9", 219.080, 272.550],
+  ["M9", 67.784, 14.050],
+  ["M9", 62.480, 14.050],
+  ["M9", 57.080, 14.050],
+  ["M9", 165.080, 14.050],
+  ["M9", 159.680, 14.050],
+  ["M9", 154.280, 14.050],
+  ["M9", 267.680, 14.050],
+  ["M9", 262.280, 14.050],
+  ["M9", 256.880, 14.050],
+  ["M9", 18.484, 64.050],
+  ["M9", 13.880, 64.050],
+  ["M9", 8.480, 64.050],
+  ["M9", 3.184, 64.050],
+  ["M9", 116.480, 64.050],
+  ["M9", 111.080, 64.050],
+  ["M9", 105.680, 64.050],
+  ["M9", 218.384, 64.050],
+  ["M9", 213.680, 64.050],
+  ["M9", 208.280, 64.050],
+  ["M9", 203.084, 64.050],
+  ["M9", 316.280, 64.050],
+  ["M9", 310.880, 64.050],
+  ["M9", 305.480, 64.050],
+  ["M9", 67.784, 114.050],
+  ["M9", 62.480, 114.050],
+  ["M9", 57.080, 114.050],
+  ["M9", 165.080, 114.050],
+  ["M9", 159.680, 114.050],
+  ["M9", 154.280, 114.050],
+  ["M9", 267.680, 114.050],
+  ["M9", 262.280, 114.050],
+  ["M9", 256.880, 114.050],
+  ["M9", 18.484, 164.050],
+  ["M9", 13.880, 164.050],
+  ["M9", 8.480, 164.050],
+  ["M9", 3.184, 164.050],
+  ["M9", 116.480, 164.050],
+  ["M9", 111.080, 164.050],
+  ["M9", 105.680, 164.050],
+  ["M9", 218.384, 164.050],
+  ["M9", 213.680, 164.050],
+  ["M9", 208.280, 164.050],
+  ["M9", 203.084, 164.050],
+  ["M9", 316.280, 164.050],
+  ["M9", 310.880, 164.050],
+  ["M9", 305.480, 164.050],
+  ["M9", 67.784, 214.050],
+  ["M9", 62.480, 214.050],
+  ["M9", 57.080, 214.050],
+  ["M9", 165.080, 214.050],
+  ["M9", 159.680, 214.050],
+  ["M9", 154.280, 214.050],
+  ["M9", 267.680, 214.050],
+  ["M9", 262.280, 214.050],
+  ["M9", 256.880, 214.050],
+  ["M9", 18.484, 264.050],
+  ["M9", 13.880, 264.050],
+  ["M9", 8.480, 264.050],
+  ["M9", 3.184, 264.050],
+  ["M9", 116.480, 264.050],
+  ["M9", 111.080, 264.050],
+  ["M9", 105.680, 264.050],
+  ["M9", 218.384, 264.050],
+  ["M9", 213.680, 264.050],
+  ["M9", 208.280, 264.050],
+  ["M9", 203.084, 264.050],
+  ["M9", 316.280, 264.050],
+  ["M9", 310.880, 264.050],
+  ["M9", 305.480, 264.050],
 ]

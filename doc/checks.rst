@@ -376,13 +376,12 @@ Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs
 rests on their typical views, so it is an estimate in all of these views.
 
-Results on the partition
-------------------------
+Results of R7 and T12
+---------------------
 
-The top is not routed yet, so only the partition has been checked, on its
-current final database. The timing and skew figures come from
-``FLAT_LEVEL=dematch_partition``. The register files have a typical view
-only, so every figure through them is an estimate.
+The checks ran on the final databases of the partition's run R7 and the
+top's run T12, with the slice flat. The SRAMs have a typical view only, so
+every figure through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -392,45 +391,79 @@ only, so every figure through them is an estimate.
      - FF
      - Result
    * - setup WNS, func, capture and bist
-     - +9.1 ps
-     - +83.0 ps
+     - +41.2 ps
+     - +180.6 ps
      - pass
-   * - hold WNS, every mode
-     - +0.3 ps
-     - -4.3 ps (TNS -6.1 ps)
-     - fail
-   * - skew of ``clk``, flops and register files
-     - 38.3 ps
-     - 22.6 ps
+   * - setup WNS, shift
+     - +842.4 ps
+     - +882.3 ps
      - pass
-   * - insertion delay of ``clk``
-     - 197.6 to 235.9 ps
-     - 118.0 to 140.5 ps
+   * - hold WNS, func, capture and bist
+     - +22.0 ps
+     - +6.7 ps
+     - pass
+   * - hold WNS, shift
+     - +22.0 ps
+     - +6.7 ps
+     - pass
+   * - skew of ``clk``, each partition, flops and register files
+     - 40.9 ps
+     - 25.9 ps
+     - pass
+   * - skew of ``clk``, the top's own registers and SRAMs
+     - 51.4 ps
+     - 44.6 ps
+     - pass
+   * - skew of ``clk``, the whole slice
+     - 69.1 ps
+     - 47.3 ps
+     - pass
+   * - insertion delay of ``clk``, the whole slice
+     - 381.4 to 450.5 ps
+     - 230.9 to 278.1 ps
      -
-   * - utilization
-     - 51.8%
+   * - smallest separation of adjacent shift groups
+     - 1,836.9 ps (groups 0-1)
+     - 1,897.1 ps (groups 0-1)
+     - pass
+   * - utilization, partition
+     - 54.4%
      -
      - pass
-   * - SLVT share
-     - 0.03% (16 cells)
+   * - utilization, top, with the macros and outside them
+     - 80.0%, 10.1%
+     -
+     - no limit
+   * - SLVT share, partition and top
+     - 0.03% (16 cells), 0.04% (5 cells)
      -
      - pass
-   * - shift IR drop at 1.25 times shift power, VDD
-     - 0.140%
+   * - shift IR drop at 1.25 times shift power, partition (VDD / VSS)
+     - 0.140 / 0.142%
      -
      - pass
-   * - shift IR drop at 1.25 times shift power, VSS
-     - 0.142%
+   * - shift IR drop at 1.25 times shift power, top (VDD / VSS)
+     - 0.758 / 0.660%
+     -
+     - pass
+   * - shift IR drop at 1.25 times shift power, slice (VDD / VSS)
+     - 0.899 / 0.801%
      -
      - pass
 
-The hold misses at FF are the paths from ``scan_in`` to the first flop of a
-chain (``fetch_data[11]_reg/SI``, for example), which the partition times
-against its port budget. In the flat slice these paths start at real top
-registers. The shift power of the partition is 5.5 mW in the cells plus 6 mW
-in the three register files. The worst node of both rails lies on the
-composition table (``u_table.u_macro``), where the register file's 2.5 mW
-(after scaling) enters the grid.
+The worst hold path at FF lies inside a partition and ends at a register
+file (``fetch_address[72]_reg`` to ``u_blockq.u_macro``), so it is an
+estimate. In run T11 flat timing missed hold at FF by 9.8 ps on the paths
+from the partitions' result registers to the top's ``u_merge`` registers,
+which sign-off read as met through the partitions' views. The top's flow
+now derates the partitions' early arcs (``runs/closure_54.rst``), and T12
+meets those paths.
+
+The shift power of the partition is 5.5 mW in the cells plus 6 mW in the
+three register files. The worst node of both rails lies on the composition
+table (``u_table.u_macro``), where the register file's 2.5 mW (after
+scaling) enters the grid. At the top both rails are worst at the sign SRAM
+``u_sign_delay.u_sign1.u_macro``.
 
 The skew in the table is the spread over every clock pin at once. It is
 larger than a skew taken only between launching and capturing registers.

@@ -53,42 +53,42 @@ of ``clk`` at its port registers (``constraints.rst``, "Top port budgets").
      - 49
      - west
      - M4, 0.084 x 0.024 um
-     - x 0.042, y 140.460 to 142.764 at a 0.048 pitch, ``in_valid`` lowest
+     - x 0.042, y 137.724 to 140.028 at a 0.048 pitch, ``in_valid`` lowest
      - ``clk``, input delay at most 650 ps
    * - ``out_valid``, ``out_start``, ``out_misfit``, ``out_data[63:0]``
      - 67
      - east
      - M4, 0.084 x 0.024 um
-     - x 328.278, y 141.612 to 144.780 at a 0.048 pitch, ``out_valid``
+     - x 320.934, y 138.924 to 142.092 at a 0.048 pitch, ``out_valid``
        lowest
      - ``clk``, output delay at most 500 ps
    * - ``clk``, ``rst_n``
      - 2
      - north
      - M5, 0.024 x 0.084 um
-     - y 283.458, x 164.124 (``clk``) and 164.172
+     - y 278.058, x 160.476 (``rst_n``) and 160.524 (``clk``)
      - ``rst_n`` asynchronous
-   * - ``test_clk``, ``test_shift``, ``test_rst_n``, ``bist_fail``,
-       ``bist_start``, ``bist_done``, ``test_mode``, ``scan_en``
+   * - ``scan_en``, ``test_mode``, ``bist_done``, ``test_shift``,
+       ``test_clk``, ``test_rst_n``, ``bist_start``, ``bist_fail``
      - 8
      - south
      - M5, 0.024 x 0.084 um
-     - y 0.042, x 164.508 to 165.660 in that order
+     - y 0.042, x 156.252 to 160.476 in that order
      - ``bist_*`` outputs on ``clk`` (500 ps), the inputs asynchronous or
        static
-   * - ``scan_in`` and ``scan_out`` bits 0 to 33 and 58 to 81 (groups 0, 1
-       and 3)
+   * - ``scan_in`` and ``scan_out`` bits 0 to 9, 34 to 57 and 82 to 105
+       (groups 0, 2 and 4)
      - 116
      - south
      - M5, 0.024 x 0.084 um
-     - y 0.042, x 159.948 to 165.852
+     - y 0.042, x 156.300 to 164.700
      - group's shift phase, 4 ns each way
-   * - ``scan_in`` and ``scan_out`` bits 34 to 57 and 82 to 105 (groups 2
-       and 4)
+   * - ``scan_in`` and ``scan_out`` bits 10 to 33 and 58 to 81 (groups 1
+       and 3)
      - 96
      - south
      - M7, 0.032 x 0.069 um
-     - y 0.034, x 162.320 to 168.400
+     - y 0.034, x 156.240 to 162.320
      - group's shift phase, 4 ns each way
    * - ``VDD``, ``VSS``
      - straps
@@ -110,9 +110,9 @@ centres at 5.08 + 5.4k um from the origin (x on M9, y on M8). Continue your
 M8 and M9 mesh on the same centres, so that your straps meet the slice's at
 its outline.
 
-The IR figures in ``power.rst`` assume bumps on a 50 um grid that starts at
-(25, 25) um from the slice's origin, seven columns by six rows, with VDD and
-VSS alternating and VDD at (25, 25). Each bump's 16 um pad feeds every M9
+The IR figures in ``power.rst`` assume bumps on a 50 um grid centred on the
+slice's outline, seven columns by six rows, with VDD and VSS alternating and
+VDD at the south-west bump, (10.5, 14.1) um from the slice's origin. Each bump's 16 um pad feeds every M9
 strap of its net under it. ``signoff/bump_sources.py`` writes these feed
 points into the ``[power]`` table of ``signoff/firn_ddm.toml``. Land your
 bumps on the same positions and nets. If your bump grid differs, write the
@@ -275,8 +275,8 @@ Figures
 -------
 
 Sign-off figures are from ``build/signoff/LEVEL/report.json``, and the flat
-figures from ``scripts/checks/clock_skew.py`` on the sessions in
-``build/checks/flat/firn_ddm`` (T9 with R6 flat).
+figures from ``scripts/checks/clock_skew.py`` and ``flat_timing.py`` on the
+sessions in ``build/checks/flat/firn_ddm`` (T11 with R7 flat).
 
 .. list-table::
    :header-rows: 1
@@ -286,68 +286,72 @@ figures from ``scripts/checks/clock_skew.py`` on the sessions in
      - Run
      - Source
    * - Outline
-     - 328.32 x 283.50 um, 93,078.7 um2, aspect 1.16, core margin 1.08 um
-     - T9
+     - 320.976 x 278.100 um, 89,263.4 um2, aspect 1.15, core margin 1.08 um
+     - T11
      - sign-off placement
    * - Partition outline
-     - 149.904 x 117.180 um, R0 in the north row and MX in the south row
-     - R6, T9
+     - 146.232 x 114.480 um, R0 in the north row and MX in the south row
+     - R7, T11
      - sign-off placement, ``6_final.def``
    * - Placed cells
-     - 12,920 at the top and 53,945 in each partition
-     - T9, R6
+     - 12,667 at the top and 54,406 in each partition
+     - T11, R7
      - sign-off placement
    * - Signal pins
      - 338
-     - T9
+     - T11
      - ``build/firn_ddm/6_final.def``
    * - Supply straps on M9
-     - 60 of VDD, 61 of VSS
-     - T9
+     - 59 of VDD, 59 of VSS
+     - T11
      - ``build/firn_ddm/6_final.def``
    * - Bumps and feed points
-     - 42 bumps, 21 of each net, with 63 VDD and 66 VSS feed points
-     - T9
+     - 42 bumps, 21 of each net, with 69 VDD and 69 VSS feed points
+     - T12
      - ``signoff/firn_ddm.toml``
    * - Supply current, functional workload and 1.25 times it
-     - 340 and 425 mA (214.45 mW at 0.63 V), estimate
-     - T9 with R6
-     - sign-off power
+     - 340 and 425 mA (214.41 mW at 0.63 V), estimate
+     - T11 with R7
+     - sign-off power, ``power.rst``
    * - Slice static drop at 1.25 times functional power (VDD / VSS)
-     - 2.43 / 2.45% of 0.63 V, limit 3%, estimate
-     - T9 with R6
+     - not known, because the top's functional drop was not measured with
+       the partitions' power
+     - T11 with R7
      - ``power.rst``
    * - ``clk`` insertion delay, pin to flops and SRAM clock pins
-     - 360.3 to 447.0 ps at SS, 216.1 to 277.7 ps at FF
-     - T9 with R6
+     - 380.4 to 460.3 ps at SS, 230.9 to 282.5 ps at FF
+     - T11 with R7
      - ``clock_skew.py``
    * - ``clk`` mean arrival at the port registers
-     - 390.5 ps at SS, 296.5 ps at TT, 243.0 ps at FF
-     - T9
+     - 405.6 ps at SS, 305.5 ps at TT, 248.4 ps at FF
+     - T11
      - sign-off clocks
    * - Port registers' spread from the mean, limit 50 ps
-     - 26.9 ps at SS, 24.3 ps at TT, 23.4 ps at FF
-     - T9
+     - 16.4 ps at SS, 14.5 ps at TT, 13.9 ps at FF
+     - T11
      - sign-off clocks
    * - Slice skew of ``clk``, limit 100 ps
-     - 86.7 ps at SS, 61.6 ps at FF
-     - T9 with R6
+     - 79.8 ps at SS, 51.6 ps at FF
+     - T11 with R7
      - ``clock_skew.py``
    * - ``test_clk`` mean arrival at the ring
-     - 113.8 ps at SS, 84.2 ps at TT, 67.9 ps at FF
-     - T9
+     - 117.4 ps at SS, 86.1 ps at TT, 68.9 ps at FF
+     - T11
      - sign-off clocks
    * - Worst setup, func and capture at SS
-     - +32.4 ps, ``in_label[22]`` to ``label[22]_reg``
-     - T9
+     - +43.0 ps, ``in_label[3]`` to ``label[3]_reg``
+     - T11
      - sign-off slack
-   * - Worst hold, shift at FF
-     - -16.9 ps, ``scan_in[34]`` to ``u_partition1/scan_in[0]``, listed in
-       ``signoff/pending``, met flat (+8.1 ps)
-     - T9
-     - sign-off slack, ``flat_timing.py``
+   * - Worst hold, every mode at FF
+     - +8.0 ps, ``u_sign_delay.u_sign0.u_collar.wr_data[30]_reg`` to
+       ``u_sign_delay.u_sign0.u_macro``, estimate
+     - T11
+     - sign-off slack
+   * - Worst hold, func, capture and bist at FF, flat
+     - -9.8 ps, ``u_partition0/res_data[34]_reg`` to
+       ``u_merge.res_data_q[34]_reg``, failing (``checks.rst``)
+     - T11 with R7
+     - ``flat_timing.py``
 
-The top's LEF and Liberty models were not yet written for run T9
-(``build/firn_ddm`` holds the layout only), so the pin table is taken from
-``6_final.def`` and ``flow/firn_ddm/floorplan.tcl``. ``make handoff`` writes
-them.
+The pin table is taken from T11's ``6_final.def``, which agrees pin for pin
+with T11's abstract (``build/firn_ddm/firn_ddm.lef``).

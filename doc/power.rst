@@ -44,8 +44,8 @@ the partition's M6 pins or from the top's bump feed points.
 Shift mode
 ----------
 
-``scripts/checks/shift_ir.py`` (``make checks-ir``, logs
-``build/shift-ir-r6.log`` and ``build/shift-ir-t9.log``) takes the activity of
+``scripts/checks/shift_ir.py`` (``make checks-ir``, results in
+``build/checks/ir/LEVEL``) takes the activity of
 every net from 200 ns of the scan shift simulation's dump, 20 pulses of every
 group, and computes the power at SS with the extracted parasitics. A load
 clocks the SRAMs with arbitrary enables, so each SRAM counts at the locked
@@ -57,20 +57,21 @@ check's sheet and via resistances and the same sources.
 Static drop
 -----------
 
-The functional drop is the larger in both rails and at both levels, because
-the functional power is about four times the shift power. The slice's total
-at 1.25 times the functional power, the partition's drop plus the top's, is
-the figure that the 3% applies to, and it meets it in both rails.
+The functional drop of the partition is more than twice its shift drop,
+because the functional power is about four times the shift power. The
+slice's total at 1.25 times the functional power, the partition's drop plus
+the top's, is the figure that the 3% applies to. For run T11 the top's
+functional drop has not been measured with the partitions drawing their
+power (see the figures table), so that total is open. In shift mode the
+slice meets the 3% in both rails.
 
-The worst functional drop of the top lies at the two sign SRAMs at the east
-end of the spine, with VDD worst at ``u_sign_delay.u_sign0`` and VSS worst at
-``u_sign_delay.u_sign1``. The solver draws each SRAM's power at one point of
-its pins, which the M8 mesh reaches only through the seven pairs of M5 straps
-over the SRAM, because the spine's own straps stop 2 um short of every
-macro. Inside the partition the worst drop lies at the composition table
-(``u_table``) on the west edge. In shift mode the top's VDD is worst in the
-south channel between ``u_partition2`` and ``u_partition3``, 33 um from the
-south edge, and its VSS again at ``u_sign_delay.u_sign1``.
+In shift mode both rails of the top are worst at ``u_sign_delay.u_sign1``,
+the eastern of the two sign SRAMs at the east end of the spine. The solver
+draws each SRAM's power at one point of its pins, which the M8 mesh reaches
+only through the seven pairs of M5 straps over the SRAM, because the spine's
+own straps stop 2 um short of every macro. Inside the partition the worst
+drop lies at the composition table (``u_table``) on the west edge, in both
+modes.
 
 Drop maps
 ---------
@@ -84,24 +85,23 @@ has its own scale. At the top the partitions' inside is not solved, so their
 drop is in the partition's maps.
 
 .. image:: drop_firn_ddm_func.png
-   :alt: Functional static drop of the top, run T9
+   :alt: Functional static drop of the top, run T11, without the partitions' power
 
 .. image:: drop_firn_ddm_shift.png
-   :alt: Shift-mode static drop of the top, run T9
+   :alt: Shift-mode static drop of the top, run T11
 
 .. image:: drop_dematch_partition_func.png
-   :alt: Functional static drop of the partition, run R6
+   :alt: Functional static drop of the partition, run R7
 
 .. image:: drop_dematch_partition_shift.png
-   :alt: Shift-mode static drop of the partition, run R6
+   :alt: Shift-mode static drop of the partition, run R7
 
 Figures
 -------
 
 Sign-off's figures come from ``build/signoff/LEVEL/report.json`` and the
 logs beside it (``power/``, ``ir/``). The script's come from
-``build/shift-ir-r6.log`` and ``build/shift-ir-t9.log``. Drops are in % of
-0.63 V.
+``build/checks/ir/LEVEL`` and its log. Drops are in % of 0.63 V.
 
 .. list-table::
    :header-rows: 1
@@ -111,67 +111,76 @@ logs beside it (``power/``, ``ir/``). The script's come from
      - Run
      - Made by
    * - Partition power, functional
-     - 49.65 mW: 27.11 mW in cells, 22.54 mW in the three register files
+     - 49.66 mW: 27.12 mW in cells, 22.54 mW in the three register files
        (16.54 mW from their view and 3 x 2 mW), estimate
-     - R6
+     - R7
      - sign-off power
    * - Top power, functional
-     - 214.45 mW: 198.59 mW in the four partitions, 6.17 mW in the top's
-       cells, 9.69 mW in the two sign SRAMs (5.69 mW from their view and
+     - 214.41 mW: 198.66 mW in the four partitions, 6.07 mW in the top's
+       cells, 9.68 mW in the two sign SRAMs (5.68 mW from their view and
        2 x 2 mW), estimate
-     - T9 with R6
+     - T11 with R7
      - sign-off power
    * - Partition power, shift
-     - 11.45 mW: 5.45 mW in cells, 6.00 mW in SRAMs, estimate
-     - R6
+     - 11.46 mW: 5.46 mW in cells, 6.00 mW in SRAMs, estimate
+     - R7
      - ``shift_ir.py``
    * - Top power, shift
-     - 51.11 mW: 45.80 mW in the partitions, 1.31 mW in the top's cells,
+     - 51.15 mW: 45.84 mW in the partitions, 1.31 mW in the top's cells,
        4.00 mW in SRAMs, estimate
-     - T9 with R6
+     - T11 with R7
      - ``shift_ir.py``
    * - Power for the limit, 1.25 x the larger (functional)
-     - 268.06 mW for the slice
-     - T9 with R6
+     - 268.02 mW for the slice
+     - T11 with R7
      - from sign-off power
    * - Partition drop, functional, at workload power (VDD / VSS)
      - 0.333 / 0.336% (2.10 / 2.11 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R6
+     - R7
      - sign-off ir
    * - Top drop, functional, at workload power (VDD / VSS)
-     - 1.608 / 1.625% (10.13 / 10.24 mV) at ``u_sign_delay.u_sign0`` (283.4,
-       141.9 um) and ``u_sign_delay.u_sign1`` (303.1, 141.5 um), limit 2.0%,
-       estimate
-     - T9
+     - not measured with the partitions' power, see below
+     - T11
      - sign-off ir
    * - Slice drop, functional, at 1.25 x workload power (VDD / VSS)
-     - 2.43 / 2.45%, limit 3%, estimate
-     - T9 with R6
-     - from sign-off ir, (partition + top) x 1.25
+     - not known, because the top's figure is missing
+     - T11 with R7
+     -
    * - Partition drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.140 / 0.142% (0.88 / 0.89 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R6
+     - R7
      - ``shift_ir.py``
    * - Top drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.695 / 0.604% (4.38 / 3.80 mV) at ``FILLER_116_3036`` (165.1,
-       32.7 um) and ``u_sign_delay.u_sign1`` (303.1, 141.5 um), limit 2.0%,
-       estimate
-     - T9
+     - 0.758 / 0.660% (4.78 / 4.16 mV) at ``u_sign_delay.u_sign1.u_macro``
+       (297.1, 139.2 um and 297.1, 138.8 um), limit 2.0%, estimate
+     - T11
      - ``shift_ir.py``
    * - Slice drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.835 / 0.745%, limit 3%, estimate
-     - T9 with R6
+     - 0.899 / 0.801%, limit 3%, estimate
+     - T11 with R7
      - ``shift_ir.py``
    * - Drop maps, functional
-     - ``drop_firn_ddm_func.png``, ``drop_dematch_partition_func.png``
-     - T9, R6
+     - ``drop_firn_ddm_func.png`` (without the partitions' power),
+       ``drop_dematch_partition_func.png``
+     - T11, R7
      - ``drop_map.py`` on sign-off's node voltages
    * - Drop maps, shift
      - ``drop_firn_ddm_shift.png``, ``drop_dematch_partition_shift.png``
-     - T9, R6
+     - T11, R7
      - ``drop_map.py`` on the script's node voltages
+
+The sign-off run of T11 ran while R7's sign-off was being repeated. Its power
+check found no partition report and counted each partition at 0 mW, so its
+ir check solved the top at 15.76 mW, the top's cells and sign SRAMs alone,
+and read 1.19 / 1.09% (VDD / VSS). Those figures and the top's functional
+map leave out the partitions, so they are not the drop of the slice. The top
+power in the table adds the four partitions at R7's 49.66 mW to the top's own
+15.76 mW, as sign-off does. It equals the 214.41 mW of the first sign-off run
+of T11, which counted the partitions but failed its ir check on feed points
+written for the earlier outline. The top's functional drop needs a sign-off
+run of T11 with R7's report in place.
 
 To refresh the figures, run sign-off on both levels, then ``make checks-ir``,
 and draw the maps again from the repository root::

@@ -184,12 +184,14 @@ A low ``rst_n`` stops a run and leaves the SRAM contents undefined.
 Figures
 -------
 
-Timing figures at the top (T9) are sign-off's, which times the partitions
+Timing figures at the top (T11) are sign-off's, which times the partitions
 through their Liberty views, unless the source is ``flat_timing.py`` or
-``group_separation.py``. Those two time T9 with the R6 partitions flat, one
+``group_separation.py``. Those two time T11 with the R7 partitions flat, one
 corner a session (``build/checks/flat/firn_ddm``). Paths that touch an SRAM
-rest on typical-only SRAM views and are estimates, and none of the worst
-paths below crosses one.
+rest on typical-only SRAM views and are estimates. The worst sign-off hold
+paths at FF of both levels and the worst flat shift hold path end at an SRAM
+and are marked as estimates. None of the other worst paths below crosses
+one.
 
 .. list-table::
    :header-rows: 1
@@ -200,87 +202,93 @@ paths below crosses one.
      - Source
    * - Top chains
      - 10 chains of 218 or 219 flops, 2,186 flops
-     - T9
+     - T11
      - ``build/firn_ddm/scan_chains.txt``
    * - Partition chains
      - 23 chains of 373 flops and one of 374, 8,953 flops
-     - R6
+     - R7
      - ``build/dematch_partition/scan_chains.txt``
    * - Slice chains and shift pulses per load
      - 106 chains, 37,998 flops, 374 pulses (3.74 us at 100 MHz)
-     - T9, R6
-     - ``build/scan-t9.log``
+     - T11, R7
+     - ``build/scan/firn_ddm/run.log``
    * - Scan shift simulation, final netlists
      - pass, 0 flops wrong after load, capture and unload
-     - T9, R6
-     - ``build/scan-t9.log``, ``build/scan-r6.log``
+     - T11, R7
+     - ``build/scan/firn_ddm/run.log``, ``build/scan/dematch_partition/run.log``
    * - Shift latency from the phase's edge, group 0 (SS / FF)
-     - 462.6 to 616.2 / 261.4 to 369.4 ps, 2,190 clock pins
-     - T9, R6
+     - 493.6 to 630.7 / 280.1 to 372.4 ps, 2,190 clock pins
+     - T11, R7
      - ``group_separation.py``
    * - Shift latency, group 1 (SS / FF)
-     - 474.5 to 597.2 / 272.2 to 341.4 ps, 8,959 clock pins
-     - T9, R6
+     - 467.6 to 590.6 / 268.6 to 339.5 ps, 8,959 clock pins
+     - T11, R7
      - ``group_separation.py``
    * - Shift latency, group 2 (SS / FF)
-     - 474.8 to 597.0 / 276.3 to 345.5 ps
-     - T9, R6
+     - 488.4 to 613.0 / 285.7 to 358.2 ps
+     - T11, R7
      - ``group_separation.py``
    * - Shift latency, group 3 (SS / FF)
-     - 461.4 to 582.3 / 266.8 to 335.1 ps
-     - T9, R6
+     - 465.5 to 587.4 / 267.4 to 337.6 ps
+     - T11, R7
      - ``group_separation.py``
    * - Shift latency, group 4 (SS / FF)
-     - 478.8 to 600.8 / 278.8 to 348.1 ps
-     - T9, R6
+     - 500.0 to 624.9 / 290.2 to 362.6 ps
+     - T11, R7
      - ``group_separation.py``
    * - Separation of groups 0-1 (SS / FF), at least 1,600 ps
-     - 1,858.3 / 1,902.8 ps
-     - T9, R6
+     - 1,836.9 / 1,896.1 ps
+     - T11, R7
      - ``group_separation.py``
    * - Separation of groups 1-2 (SS / FF)
-     - 1,877.6 / 1,934.9 ps
-     - T9, R6
+     - 1,897.7 / 1,946.2 ps
+     - T11, R7
      - ``group_separation.py``
    * - Separation of groups 2-3 (SS / FF)
-     - 1,864.4 / 1,921.3 ps
-     - T9, R6
+     - 1,852.5 / 1,909.2 ps
+     - T11, R7
      - ``group_separation.py``
    * - Separation of groups 3-4 (SS / FF)
-     - 1,896.6 / 1,943.7 ps
-     - T9, R6
+     - 1,912.6 / 1,952.6 ps
+     - T11, R7
      - ``group_separation.py``
    * - Separation of groups 4-0, next rotation (SS / FF)
-     - 1,861.8 / 1,913.4 ps
-     - T9, R6
+     - 1,868.7 / 1,917.5 ps
+     - T11, R7
      - ``group_separation.py``
    * - Shift setup, worst at SS
-     - +880.8 ps at the top, +5,264.4 ps in the partition
-     - T9, R6
+     - +843.4 ps at the top, +5,253.6 ps in the partition
+     - T11, R7
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst
-     - -16.9 ps at FF and -1.1 ps at TT at the top, on ``scan_in[34]`` to
-       ``u_partition1/scan_in[0]`` (the open sign-off miss in
-       ``signoff/pending``), +7.3 ps at FF in the partition
-     - T9, R6
+     - +8.0 ps at FF at the top, on
+       ``u_sign_delay.u_sign0.u_collar.wr_data[30]_reg`` to
+       ``u_sign_delay.u_sign0.u_macro``, and +6.7 ps at FF in the partition,
+       on ``fetch_address[72]_reg`` to ``u_blockq.u_macro``, estimates
+     - T11, R7
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst, flat
-     - +8.1 ps at FF, the same path met
-     - T9, R6
+     - +6.7 ps at FF, on ``u_partition0/fetch_address[72]_reg`` to
+       ``u_partition0/u_blockq.u_macro``, estimate
+     - T11, R7
      - ``flat_timing.py``
    * - Capture setup at SS / hold at FF
-     - +32.4 / +8.1 ps at the top, +101.9 / +7.3 ps in the partition
-     - T9, R6
+     - +43.0 / +8.0 ps at the top, +130.3 / +6.7 ps in the partition, the
+       hold figures estimates
+     - T11, R7
      - ``build/signoff/LEVEL/report.json``
    * - Capture setup at SS / hold at FF, flat
-     - +14.1 / +1.3 ps
-     - T9, R6
+     - +37.3 / -9.8 ps (hold TNS -45.1 ps), failing on
+       ``u_partition0/res_data[34]_reg`` to ``u_merge.res_data_q[34]_reg``
+       and other paths from the partitions' result registers to
+       ``u_merge``
+     - T11, R7
      - ``flat_timing.py``
    * - BIST run, gate simulation of the final netlist
      - ``bist_done`` 5,143 cycles after the ``bist_start`` edge, ``bist_fail``
        0, and 1 with a fault in ``u_partition2.u_outq.u_macro`` or
        ``u_sign_delay.u_sign1.u_macro``
-     - T9
+     - T11
      - ``build/signoff/firn_ddm/gatesim``
 
 To refresh the table, run ``make scan-shift`` and ``make checks-timing

@@ -5,15 +5,15 @@ import os
 import sys
 
 STAGES = [
-    ("synthesis", "1_synth.v"),
-    ("floorplan", "2_floorplan.odb"),
-    ("global placement and scan", "3_1_global.odb"),
-    ("placement", "3_place.odb"),
-    ("clock tree", "4_cts.odb"),
-    ("routing", "5_route.odb"),
-    ("ECO", "5_eco.odb"),
-    ("final", "6_final.odb"),
-    ("views", "{level}_FF.lib"),
+    ("synthesis", "synth", "1_synth.v"),
+    ("floorplan", "floorplan", "2_floorplan.odb"),
+    ("global placement and scan", "global", "3_1_global.odb"),
+    ("placement", "place", "3_place.odb"),
+    ("clock tree", "cts", "4_cts.odb"),
+    ("routing", "route", "5_route.odb"),
+    ("ECO", "eco", "5_eco.odb"),
+    ("final", "final", "6_final.odb"),
+    ("views", "abstract", "{level}_FF.lib"),
 ]
 
 parser = argparse.ArgumentParser(description=__doc__)
@@ -29,17 +29,20 @@ if not os.path.exists(start_file):
     sys.exit(f"stage_times: missing {start_file}")
 previous = os.path.getmtime(start_file)
 
-# Read each stage's end from its output
+# Time each stage from its stamp, which is rewritten when the stage starts, or from the end of the
+# stage before it, whichever is later, to its output
 total = 0.0
 print(f"{'stage':28} {'minutes':>8}  threads")
-for stage, output in STAGES:
+for stage, stamp, output in STAGES:
     path = os.path.join(folder, output.format(level=args.level))
-    if not os.path.exists(path):
-        sys.exit(f"stage_times: missing {path}")
+    stamp_path = os.path.join(folder, "stamps", stamp)
+    for needed in (path, stamp_path):
+        if not os.path.exists(needed):
+            sys.exit(f"stage_times: missing {needed}")
     end = os.path.getmtime(path)
     if end < previous:
         sys.exit(f"stage_times: {path} is older than the stage before it, so the stages were not run in one go")
-    minutes = (end - previous) / 60
+    minutes = (end - max(previous, os.path.getmtime(stamp_path))) / 60
     total += minutes
     print(f"{stage:28} {minutes:8.1f}  {args.threads}")
     previous = end

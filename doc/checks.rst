@@ -352,7 +352,9 @@ renames ``rst_n`` in the copy's func constraints and expects the func readback
 to fail on the missing port.
 
 On runs R6 and T9, with the views already written, ``make handoff`` took
-12 minutes for the partition and 5 for the top, at four threads. Most of it
+12 minutes for the partition and 5 for the top, at four threads. On R7 and
+T12 it took 14.7 minutes for both levels and passed, and ``make
+handoff-demo`` failed on both spoiled views, as it must. Most of it
 goes to the OpenSTA and OpenROAD sessions, eight a level, which each read the
 cells and the SPEF at three corners.
 
@@ -443,11 +445,11 @@ every figure through them is an estimate.
      -
      - pass
    * - shift IR drop at 1.25 times shift power, top (VDD / VSS)
-     - 0.758 / 0.660%
+     - 0.590 / 0.594%
      -
      - pass
    * - shift IR drop at 1.25 times shift power, slice (VDD / VSS)
-     - 0.899 / 0.801%
+     - 0.730 / 0.736%
      -
      - pass
 
@@ -463,7 +465,7 @@ The shift power of the partition is 5.5 mW in the cells plus 6 mW in the
 three register files. The worst node of both rails lies on the composition
 table (``u_table.u_macro``), where the register file's 2.5 mW (after
 scaling) enters the grid. At the top both rails are worst at the sign SRAM
-``u_sign_delay.u_sign1.u_macro``.
+``u_sign_delay.u_sign0.u_macro``, with the bump grid centred on the outline.
 
 The skew in the table is the spread over every clock pin at once. It is
 larger than a skew taken only between launching and capturing registers.

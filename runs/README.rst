@@ -220,7 +220,55 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 12,920 cells, 1,795 um2
      - ``closure.rst``
 
+   * - R7
+     - 7004288, ECO from fcd46da
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS, clean build
+     - +130.2
+     - 0
+     - +6.7 ps (FF)
+     - 0
+     - 0
+     - 54,406 cells, 8,128 um2, 54.4%
+     - ``closure_54.rst``
+   * - T10
+     - 7d3b5bd
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R7), FAIL on one slew
+     - +42.3
+     - 0
+     - +7.9 ps
+     - 0
+     - 
+     - 1,773 um2
+     - ``closure_54.rst``
+   * - T11
+     - 4cdaaf5
+     - firn_ddm
+     - final, GDS, whole sign-off twice (partition R7), FAIL on ir, then on levels; flat hold missed
+     - +43.0
+     - 0
+     - +8.0 ps (flat -9.8 ps at FF)
+     - 0
+     - 0
+     - 12,667 cells
+     - ``closure_54.rst``
+   * - T12
+     - faeb6ad
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R7), SIGNOFF OPEN on one hold path; every project check passes
+     - +43.8
+     - 0
+     - -15.4 ps (shift, FF, pending); +8.1 ps in the other modes
+     - 0
+     - 0
+     - 12,795 cells, 1,793 um2
+     - ``closure_54.rst``
+
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
-and ``firn_ddm_place_small.png`` are written from the placed databases of runs
-R6 and T9 by ``make pictures`` (``scripts/layout_picture.py``).
+and ``firn_ddm_place_small.png`` were written from the placed databases of
+runs R6 and T9 by ``make pictures``. ``dematch_partition_final.png``,
+``firn_ddm_final.png`` and ``firn_ddm_final_small.png`` are written from the
+final databases of runs R7 and T12 by ``make pictures-final``. Both use
+``scripts/layout_picture.py``.
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

@@ -60,13 +60,11 @@ Static drop
 The functional drop of the partition is more than twice its shift drop,
 because the functional power is about four times the shift power. The
 slice's total at 1.25 times the functional power, the partition's drop plus
-the top's, is the figure that the 3% applies to. For run T11 the top's
-functional drop has not been measured with the partitions drawing their
-power (see the figures table), so that total is open. In shift mode the
-slice meets the 3% in both rails.
+the top's, is the figure that the 3% applies to, and it meets it in both
+rails and in both modes.
 
-In shift mode both rails of the top are worst at ``u_sign_delay.u_sign1``,
-the eastern of the two sign SRAMs at the east end of the spine. The solver
+In both modes both rails of the top are worst at ``u_sign_delay.u_sign0``,
+the western of the two sign SRAMs at the east end of the spine. The solver
 draws each SRAM's power at one point of its pins, which the M8 mesh reaches
 only through the seven pairs of M5 straps over the SRAM, because the spine's
 own straps stop 2 um short of every macro. Inside the partition the worst
@@ -85,10 +83,10 @@ has its own scale. At the top the partitions' inside is not solved, so their
 drop is in the partition's maps.
 
 .. image:: drop_firn_ddm_func.png
-   :alt: Functional static drop of the top, run T11, without the partitions' power
+   :alt: Functional static drop of the top, run T12
 
 .. image:: drop_firn_ddm_shift.png
-   :alt: Shift-mode static drop of the top, run T11
+   :alt: Shift-mode static drop of the top, run T12
 
 .. image:: drop_dematch_partition_func.png
    :alt: Functional static drop of the partition, run R7
@@ -116,10 +114,10 @@ logs beside it (``power/``, ``ir/``). The script's come from
      - R7
      - sign-off power
    * - Top power, functional
-     - 214.41 mW: 198.66 mW in the four partitions, 6.07 mW in the top's
+     - 214.42 mW: 198.66 mW in the four partitions, 6.08 mW in the top's
        cells, 9.68 mW in the two sign SRAMs (5.68 mW from their view and
        2 x 2 mW), estimate
-     - T11 with R7
+     - T12 with R7
      - sign-off power
    * - Partition power, shift
      - 11.46 mW: 5.46 mW in cells, 6.00 mW in SRAMs, estimate
@@ -128,11 +126,11 @@ logs beside it (``power/``, ``ir/``). The script's come from
    * - Top power, shift
      - 51.15 mW: 45.84 mW in the partitions, 1.31 mW in the top's cells,
        4.00 mW in SRAMs, estimate
-     - T11 with R7
+     - T12 with R7
      - ``shift_ir.py``
    * - Power for the limit, 1.25 x the larger (functional)
-     - 268.02 mW for the slice
-     - T11 with R7
+     - 268.03 mW for the slice
+     - T12 with R7
      - from sign-off power
    * - Partition drop, functional, at workload power (VDD / VSS)
      - 0.333 / 0.336% (2.10 / 2.11 mV) at ``u_table.u_macro``, limit 0.4%,
@@ -140,47 +138,41 @@ logs beside it (``power/``, ``ir/``). The script's come from
      - R7
      - sign-off ir
    * - Top drop, functional, at workload power (VDD / VSS)
-     - not measured with the partitions' power, see below
-     - T11
+     - 1.518 / 1.568% (9.56 / 9.88 mV) at ``u_sign_delay.u_sign0.u_macro``
+       (277.4, 139.2 um), limit 2.0%, estimate
+     - T12
      - sign-off ir
    * - Slice drop, functional, at 1.25 x workload power (VDD / VSS)
-     - not known, because the top's figure is missing
-     - T11 with R7
-     -
+     - 2.31 / 2.38%, limit 3%, estimate
+     - T12 with R7
+     - from sign-off ir, (partition + top) x 1.25
    * - Partition drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.140 / 0.142% (0.88 / 0.89 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
      - R7
      - ``shift_ir.py``
    * - Top drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.758 / 0.660% (4.78 / 4.16 mV) at ``u_sign_delay.u_sign1.u_macro``
-       (297.1, 139.2 um and 297.1, 138.8 um), limit 2.0%, estimate
-     - T11
+     - 0.590 / 0.594% (3.72 / 3.74 mV) at ``u_sign_delay.u_sign0.u_macro``
+       (277.4, 139.2 um), limit 2.0%, estimate
+     - T12
      - ``shift_ir.py``
    * - Slice drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.899 / 0.801%, limit 3%, estimate
-     - T11 with R7
+     - 0.730 / 0.736%, limit 3%, estimate
+     - T12 with R7
      - ``shift_ir.py``
    * - Drop maps, functional
-     - ``drop_firn_ddm_func.png`` (without the partitions' power),
-       ``drop_dematch_partition_func.png``
-     - T11, R7
+     - ``drop_firn_ddm_func.png``, ``drop_dematch_partition_func.png``
+     - T12, R7
      - ``drop_map.py`` on sign-off's node voltages
    * - Drop maps, shift
      - ``drop_firn_ddm_shift.png``, ``drop_dematch_partition_shift.png``
-     - T11, R7
+     - T12, R7
      - ``drop_map.py`` on the script's node voltages
 
-The sign-off run of T11 ran while R7's sign-off was being repeated. Its power
-check found no partition report and counted each partition at 0 mW, so its
-ir check solved the top at 15.76 mW, the top's cells and sign SRAMs alone,
-and read 1.19 / 1.09% (VDD / VSS). Those figures and the top's functional
-map leave out the partitions, so they are not the drop of the slice. The top
-power in the table adds the four partitions at R7's 49.66 mW to the top's own
-15.76 mW, as sign-off does. It equals the 214.41 mW of the first sign-off run
-of T11, which counted the partitions but failed its ir check on feed points
-written for the earlier outline. The top's functional drop needs a sign-off
-run of T11 with R7's report in place.
+The feed points are those of a 50 um bump grid centred on the top's outline,
+7 x 6 bumps (``integration.rst``). With the grid anchored half a pitch from
+the origin, the top had no bump column within 22 um of the sign SRAMs, and
+its functional VDD drop read 2.08%.
 
 To refresh the figures, run sign-off on both levels, then ``make checks-ir``,
 and draw the maps again from the repository root::

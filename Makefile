@@ -90,12 +90,29 @@ build/$(1)/5_route.odb: build/$(1)/stamps/route
 build/$(1)/stamps/eco: build/$(1)/5_route.odb FORCE
 	@scripts/stamp $$@ build/$(1)/5_route.odb $$(BLOCKS_$(1)) flow/extract.tcl flow/eco_procs.tcl flow/eco_corner.tcl flow/eco.tcl \
 	  $$(FLOW_$(1)) $$(call settings,$(1),repair eco) $$(SDC_$(1))
+# Each pass extracts its input, times SS and TT in sessions of their own and
+# repairs at FF (flow/eco.tcl), until a pass finds nothing to repair or
+# the settings' last pass has only counted what is left.
 build/$(1)/5_eco.odb: build/$(1)/stamps/eco
-	LEVEL=$(1) STAGE=5_route $$(OPENROAD) -log build/$(1)/logs/5_extract.log flow/extract.tcl
-	for corner in SS TT; do \
-	  LEVEL=$(1) CORNER=$$$$corner $$(OPENROAD) -log build/$(1)/logs/5_eco_$$$$corner.log flow/eco_corner.tcl || exit 1; \
-	done
-	LEVEL=$(1) $$(OPENROAD) -log build/$(1)/logs/5_eco.log flow/eco.tcl
+	rm -f build/$(1)/5_eco_p*.odb build/$(1)/logs/5_e*.log
+	in=5_route; pass=1; \
+	while :; do \
+	  LEVEL=$(1) STAGE=$$$$in $$(OPENROAD) -log build/$(1)/logs/5_extract_p$$$$pass.log flow/extract.tcl || exit 1; \
+	  for corner in SS TT; do \
+	    LEVEL=$(1) CORNER=$$$$corner ECO_IN=$$$$in $$(OPENROAD) -log build/$(1)/logs/5_eco_$$$${corner}_p$$$$pass.log \
+	      flow/eco_corner.tcl || exit 1; \
+	  done; \
+	  LEVEL=$(1) ECO_IN=$$$$in ECO_OUT=5_eco_p$$$$pass ECO_PASS=$$$$pass $$(OPENROAD) \
+	    -log build/$(1)/logs/5_eco_p$$$$pass.log flow/eco.tcl || exit 1; \
+	  read state file count < build/$(1)/eco_result.txt || exit 1; \
+	  echo "ECO pass $$$$pass: $$$$state $$$$file $$$$count"; \
+	  case $$$$state in \
+	    changed) in=$$$$file; pass=$$$$((pass + 1)) ;; \
+	    converged|unconverged) break ;; \
+	    *) echo "ECO: unreadable result of pass $$$$pass"; exit 1 ;; \
+	  esac; \
+	done; \
+	cp build/$(1)/$$$$in.odb build/$(1)/5_eco.odb.tmp && mv build/$(1)/5_eco.odb.tmp build/$(1)/5_eco.odb
 
 build/$(1)/stamps/final: build/$(1)/5_eco.odb FORCE
 	@scripts/stamp $$@ build/$(1)/5_eco.odb $$(BLOCKS_$(1)) $$(GDS_$(1)) flow/final.tcl flow/report.tcl $$(FLOW_$(1)) $$(call settings,$(1),final) $$(SDC_$(1))

@@ -1,13 +1,25 @@
-# Repair on extracted wires
+# Repair on extracted wires, one pass
 
 # Hold is judged at FF in this session and at SS and TT from their own
 # sessions' findings, because a session with several corners gives the
 # divided shift clocks the slow latency at every corner.
+#
+# The Makefile runs passes until one finds nothing to repair: each pass
+# reads the extraction of the last pass's result (ECO_IN), and writes ECO_OUT
+# only if it changed something. Its result goes to eco_result.txt. The pads'
+# own wires are judged on placement estimates inside a pass, and in run T12
+# such an estimate read a padded shift path as met that extraction then
+# found 15.4 ps short at FF; the next pass times it on extraction.
 source flow/setup.tcl
 source flow/eco_procs.tcl
 load_settings repair eco
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
+set eco_pass $::env(ECO_PASS)
+set result_file $out/eco_result.txt
+file delete -force $result_file
 read_corner FF
-read_db $out/5_route.odb
+read_db $out/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
@@ -17,7 +29,7 @@ set_max_fanout $max_fanout [current_design]
 # makes get estimates, then annotate the routed nets with their extraction
 set_parasitics
 estimate_parasitics -placement
-read_spef $out/5_route.spef
+read_spef $out/$eco_in.spef
 
 # Read the other corners' findings
 set eco_hold_pins [dict create]
@@ -30,7 +42,22 @@ foreach corner $eco_corners {
 proc worst_hold {} {
   return [sta::time_sta_ui [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]]
 }
-puts [format "ECO routed FF: hold %.1f ps" [worst_hold]]
+puts [format "ECO pass %d, %s routed FF: hold %.1f ps" $eco_pass $eco_in [worst_hold]]
+
+# After the last pass that may repair, only count what is left
+if {$eco_pass > $eco_max_passes} {
+  set left [llength [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
+      -group_path_count 2000 -endpoint_path_count 1]]
+  dict for {corner corner_pins} $eco_hold_pins {
+    incr left [llength $corner_pins]
+  }
+  incr left [dict size $eco_slew_drivers]
+  set result [open $result_file w]
+  puts $result [expr {$left == 0 ? "converged $eco_in" : "unconverged $eco_in $left"}]
+  close $result
+  puts "ECO: $left findings left on $eco_in after $eco_max_passes passes"
+  exit
+}
 
 # Note each net's pins and each cell's master, to find what the repair changes
 set block [ord::get_db_block]
@@ -56,6 +83,7 @@ foreach inst [$block getInsts] {
 # insert_buffer in the same session stops with signal 11.
 set core_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $eco_pad_row_offset}]
 global_route -start_incremental
+set changes 0
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
@@ -95,9 +123,10 @@ for {set round 1} {$round <= 4} {incr round} {
     incr padded
     insert_buffer -buffer_cell $eco_pad_cell -net [endpoint_net $pin] -load_pins $pin \
       -location [list [ord::dbu_to_microns $x] $pad_y] \
-      -buffer_name eco_hold_${round}_$padded -net_name eco_hold_net_${round}_$padded
+      -buffer_name eco_hold_p${eco_pass}_${round}_$padded -net_name eco_hold_net_p${eco_pass}_${round}_$padded
   }
   puts "ECO: round $round padded $padded endpoints"
+  incr changes $padded
   if {$padded == 0} {
     break
   }
@@ -122,6 +151,16 @@ dict for {net_name driver_name} $eco_slew_drivers {
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
       -buffer_name eco_slew -net_name eco_slew_net
   }
+}
+incr changes [dict size $eco_slew_drivers]
+
+# Stop when nothing was found to repair: the input stands as the result
+if {$changes == 0} {
+  set result [open $result_file w]
+  puts $result "converged $eco_in"
+  close $result
+  puts "ECO: pass $eco_pass found nothing to repair on $eco_in"
+  exit
 }
 puts [format "ECO repaired FF: hold %.1f ps on estimates for the new wires" [worst_hold]]
 
@@ -299,4 +338,7 @@ for {set attempt 1} {$attempt <= 4} {incr attempt} {
   }
   global_route -end_incremental
 }
-write_db $out/5_eco.odb
+write_db $out/$eco_out.odb
+set result [open $result_file w]
+puts $result "changed $eco_out $changes"
+close $result

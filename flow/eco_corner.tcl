@@ -8,8 +8,9 @@ source flow/setup.tcl
 source flow/eco_procs.tcl
 load_settings repair eco
 set corner $::env(CORNER)
+set eco_in $::env(ECO_IN)
 read_corner $corner
-read_db $out/5_route.odb
+read_db $out/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_dont_use $dont_use_cells
@@ -17,16 +18,16 @@ set_dont_use $dont_use_cells
 # Estimate every net, then annotate the routed ones with their extraction
 set_parasitics
 estimate_parasitics -placement
-read_spef $out/5_route.spef
+read_spef $out/$eco_in.spef
 
 # Report the routed timing on extracted wires
 set setup [[lindex [find_timing_paths -path_delay max -sort_by_slack] 0] slack]
 set hold [[lindex [find_timing_paths -path_delay min -sort_by_slack] 0] slack]
-puts [format "ECO routed %s: setup %.1f ps, hold %.1f ps" $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
+puts [format "ECO %s routed %s: setup %.1f ps, hold %.1f ps" $eco_in $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $hold]]
 
 # List hold endpoints under the margin
 set findings [open $out/eco_$corner.tcl w]
-puts $findings "# ECO findings at $corner, written by flow/eco_corner.tcl"
+puts $findings "# ECO findings at $corner on $eco_in, written by flow/eco_corner.tcl"
 set hold_pins {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \
     -group_path_count 2000 -endpoint_path_count 1] {

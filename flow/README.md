@@ -34,7 +34,7 @@ You run every stage through make. A stage is redone only when the content of one
 | abstract | `flow/abstract.tcl` | `LEVEL.lef`, `LEVEL_{SS,TT,FF}.lib`, `reports/view_latency_{SS,TT,FF}.txt` |
 | clock tree | `flow/cts.tcl`, `flow/LEVEL/clock.tcl` | `4_cts.odb`, `reports/cts_*.txt` |
 | routing | `flow/route.tcl` | `5_1_global.odb`, `5_route.odb`, `reports/route_*` |
-| ECO | `flow/extract.tcl`, `flow/eco_corner.tcl`, `flow/eco.tcl`, `flow/eco_procs.tcl` | `5_route.spef`, `eco_{SS,TT}.tcl`, `5_eco.odb`, `reports/eco_*` |
+| ECO | `flow/extract.tcl`, `flow/eco_corner.tcl`, `flow/eco.tcl`, `flow/eco_procs.tcl` | `5_route.spef`, `5_eco_pN.{odb,spef}`, `eco_{SS,TT}.tcl`, `eco_result.txt`, `5_eco.odb`, `reports/eco_*` |
 | final | `flow/final.tcl` | `6_final.{odb,def,v,gds,spef}`, `reports/final_*.txt` |
 
 Logs go to `build/LEVEL/logs/`.
@@ -170,7 +170,9 @@ Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed a
 
 ### ECO stage
 
-The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally. The stage writes `5_eco.odb`, which the final stage reads.
+The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally.
+
+That is one pass. The stage runs passes until one finds nothing to repair: pass N reads the result of pass N-1 (`5_eco_p(N-1).odb`, or `5_route.odb` for the first), extracts it and times it again at each corner in its own session, and writes `5_eco_pN.odb` only if it changed something. `eco_result.txt` holds each pass's result (`changed`, `converged` or `unconverged`). After `eco_max_passes` passes (3) that repaired, one more pass only counts what is left and the stage goes on with the last result. The stage copies the last result to `5_eco.odb`, which the final stage reads. The passes exist because inside a pass the pads' new wires are judged on placement estimates: in run T12 the second round read a padded shift path into `u_partition1` as met that the final extraction found 15.4 ps short at FF.
 
 Each corner has a session of its own, as in sign-off. With SS and FF in one session, the shift clocks, which are divided on the ring, took the slow latency up to the divider at FF too, and the stage read shift-mode hold into the partitions at least 37 ps better than sign-off did (run T9). Timed at FF alone, T9's final database gave -16.9 ps on that path, as sign-off did, so the top no longer keeps a wider margin for shift paths.
 

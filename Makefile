@@ -198,6 +198,11 @@ check-ring:
 	  echo "shift ring check rejected $$broken, as it must"; \
 	done
 
+# Proofs of the partition's surviving mutants and their negative controls, from formal/mutants
+.PHONY: mutant-proofs
+mutant-proofs:
+	formal/mutants/run.sh build/formal/mutants
+
 # Hand-off views of both levels, read back after they are written
 include scripts/handoff.mk
 

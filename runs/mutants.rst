@@ -4,18 +4,26 @@ Surviving mutants
 The sign-off mutant check draws 30 mutants over all modules and 20 in control
 logic at each level, and runs the testbench on each. On commit af69f8b, with
 the RTL frozen, ``signoff run signoff/firn_ddm.toml --only bench,mutants``
-leaves three survivors at the top. This record covers those three. The
-partition's own draw leaves five others (12, 93, 96, 101 and 104), which are
-not covered here.
+leaves three survivors at the top. The partition's draw in run R7
+(``signoff run signoff/dematch_partition.toml --only bench,mutants``) leaves
+five others (12, 93, 96, 101 and 104). This record covers all eight.
 
 The sign-off testbench may only drive and watch the top's ports, because the
 check ``design`` fails on any reference into ``dut``. Two of the three
-survivors change nothing but the SRAM pins and contents, so that testbench
-cannot catch them. They are now checked at the SRAM pins by ``make sram-pins``,
-which binds monitors into the SRAM wrappers of a separate build and is not
-part of the sign-off draw. It builds in about 55 s and runs the ``bist`` and
-``profiles`` tests in 3 s. The third survivor changes no output for any input
-that the vector sets can form.
+survivors at the top change nothing but the SRAM pins and contents, so that
+testbench cannot catch them. They are now checked at the SRAM pins by
+``make sram-pins``, which binds monitors into the SRAM wrappers of a separate
+build and is not part of the sign-off draw. It builds in about 55 s and runs
+the ``bist`` and ``profiles`` tests in 3 s. The third survivor changes no
+output for any input that the vector sets can form.
+
+None of the five partition survivors can change a port, so no test can catch
+them and the testbench is unchanged. Mutant 12 is equivalent within its SRAM
+collar. The other four change a carry mark or a label fetch flag only in states
+that the partition never reaches after a reset, which a bounded search cannot
+show. The sign-off's own proof of each of the five stopped at its limit of 8
+time frames without a result. The sections on the partition below give the
+argument for each mutant and the proofs that were run for it.
 
 .. list-table::
    :header-rows: 1
@@ -35,11 +43,11 @@ that the vector sets can form.
    * - ``dematch_partition``, all
      - 29 of 30, 3 proved equivalent
      - 29 of 30, 3 proved equivalent
-     - 12
+     - 12 (proved equivalent below)
    * - ``dematch_partition``, control
      - 16 of 20
      - 16 of 20
-     - 93, 96, 101, 104
+     - 93, 96, 101, 104 (proved unreachable below)
 
 Top mutant 12, BIST address bit 0 inverted
 ------------------------------------------
@@ -140,3 +148,153 @@ its tail, at least three words in engine 2's FIFO, engines 1 and 3 busy for
 two rounds, and the earliest read. No vector set has such a block, and one can
 only be made with new vectors from ``model/gen_vectors.py``. This is a
 measurement and not a proof, so the mutant stays a survivor of the draw.
+
+Partition proofs
+----------------
+
+The scheduler hands the partition's block m (counted from reset) to engine
+m mod 4, context (m div 4) mod 4 and result region m mod 16, because
+``slot``, ``engine_pointer`` and ``context_pointer`` are reset together and
+advance with every block. Region r therefore always belongs to engine r mod 4,
+to its context r div 4 and to tail unit r mod 4. An engine steps context c in
+the cycles in which ``phase`` is c, so its marks for region r leave in the
+cycles with ``phase`` equal to r div 4. These two facts decide four of the five
+survivors.
+
+The properties below were proved with SBY 0.68 and ``abc pdr`` on
+``dematch_partition``, from a copy of the RTL in a build folder with the
+properties added as assertions. The properties, the wrapper and the scripts
+are kept in ``formal/mutants``. The partition's inputs are free apart from two
+rules of ``doc/interface.rst``: ``rst_n`` is low for the first two edges, and
+the last words of two blocks are sampled at least 32 cycles apart. The three
+register file macros are cut out, so their read data are free, and the engines'
+``complete``, ``s3_mark_set`` and ``s3_misfit`` are free as well. Cutting a
+signal only adds behavior, so a property that holds on the cut design holds on
+the partition. Every property is checked from the first reset onward, in all
+four engines.
+
+You can rerun every proof below, its negative controls and the check of
+mutant 12 with ``make mutant-proofs``, which calls
+``formal/mutants/run.sh build/formal/mutants`` (another build folder can be
+given as the argument). The script copies ``rtl/`` into the build folder and
+includes the properties at the end of ``dematch_engine``, ``dematch_partition``
+and ``dematch_scheduler`` in the copy. It exits with an error unless every
+proof passes and every negative control fails, and a task that errors, times
+out after 600 s or ends undecided counts as a failure. On the RTL of commit
+7172c7a, with SBY 0.68 and Yosys 0.69, the whole run took 57 s with four tasks
+at a time. The script proves tail unit 1, like tail unit 3, after ABC's
+``scorr`` and ``dc2``, because ``abc pdr`` alone took between 11 s and 198 s
+on the same model from one run to the next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - For
+     - Result
+   * - an engine's and a tail unit's marks carry regions r with r mod 4 equal
+       to the engine's index
+     - 96, 101, 104
+     - proved, 25 s
+   * - an engine's marks carry a region whose bits 3:2 equal ``phase``
+     - 96
+     - proved, 16 to 21 s for each engine
+   * - stage 3 of an engine holds a region whose bits 3:2 equal ``phase`` + 1
+       when ``s3_r_valid`` is high
+     - 96
+     - proved, 20 s
+   * - a tail unit's marks carry a region whose bits 3:2 differ from
+       ``phase``, with ``last_step`` also free and the stage 3 property assumed
+     - 96
+     - proved, 7 to 15 s for each tail unit, for tail unit 3 only after ABC's
+       ``scorr`` and ``dc2``
+   * - the mutant's copy of ``label_in_flight[0]`` equals the RTL's xor
+       ``phase[0]``, and equals it outright while the fetch token is at
+       context 0, and the token's one-hot copy follows ``token_context``,
+       which equals ``phase``
+     - 93
+     - proved, 8 s
+
+Each property was also seen to fail on a wrong claim. A bounded check
+(``smtbmc``, 40 steps) finds a counterexample at step 16 with the region bits
+expected as the engine's index plus 1, at step 5 with the fetch flags compared
+at the token of context 1, and at step 19 with the tail marks claimed never to
+carry ``phase`` + 1.
+
+Partition mutant 12, BIST range check of the output queue
+---------------------------------------------------------
+
+The mutant inverts bit 4 of ``bist_addr`` in ``{1'b0, bist_addr} < 9'(DEPTH)``
+of the output queue's collar (``u_outq.u_collar.in_range``). The output queue
+has a depth of 64, so the compare holds exactly when bits 7:6 of the address
+are zero, and bit 4 never decides it. All 256 addresses give the same
+``in_range`` with and without the mutant. Yosys (``equiv_make``,
+``equiv_simple``, ``equiv_induct``) proves the collar with a depth of 64 equal
+to a copy with the bit inverted::
+
+    Found 215 $equiv cells in equiv:
+      Of those cells 215 are proven and 0 are unproven.
+      Equivalence successfully proven!
+
+The same check with bit 6 inverted leaves ``in_range`` unproven. Nothing that
+the BIST commands reach at the output queue changes, so the mutant is
+equivalent.
+
+Partition mutants 101 and 104, marks of another engine's region
+---------------------------------------------------------------
+
+The result unit forms the set and clear of each region's three word marks from
+five sources in turn, engines 0 to 3 and then the merged tail units. Mutant 101
+inverts the set of region 12 word 1 that source 3 (engine 3) gives when it
+marks region 12. Mutant 104 holds at 0 the region compare of source 0
+(engine 0) for region 11 word 1. Region 12 belongs to engine 0 and region 11 to
+engine 3, so both changes act only when an engine marks a region of another
+engine. The first property shows that this never happens, so both mutants leave
+every register as it is in the RTL.
+
+Partition mutant 96, an engine mark lost to a tail mark
+-------------------------------------------------------
+
+The mutant holds at 0, for region 4 word 2, the set that the engines have given
+when the tail source marks region 4 without setting word 2. It changes
+something only if engine 0 sets that mark in the cycle in which tail unit 0
+marks region 4.
+
+Region 4 is context 1 of engine 0, so engine 0 marks it only in cycles with
+``phase`` 1. A tail unit marks its region three cycles after the tail start,
+and the tail start comes in the phase of the block's context. Even if another
+block of the engine ended in the next two cycles, the tail unit would mark with
+that block's region, whose phase was one or two cycles later. A tail mark
+therefore never leaves in its region's own phase, and tail unit 0 marks
+region 4 only in cycles with ``phase`` 0, 2 or 3. The second to fourth
+properties state this for every engine and tail unit, and the first shows that
+no other engine or tail unit marks region 4.
+
+Partition mutant 93, label fetch flag of engine 2
+-------------------------------------------------
+
+The mutant inverts the next value of ``label_in_flight[0]`` in engine 2
+whenever reset is low, so the flag of context 0 toggles in every cycle in which
+it would hold. The label fetch token visits one context per cycle, in step with
+``phase``, so the request of context 0 is looked at only in cycles with
+``phase`` 0. From reset, the mutant's flag equals the RTL's flag xor bit 0 of
+``phase``. A start of context 0 comes at phase 0, a grant at phase 0 and its
+return at phase 2, and each keeps the relation. At phase 0 the two flags are
+equal, so every grant, and every label word fetched, is the same as in the RTL.
+The last property proves this on a copy of the mutant's register added beside
+the RTL's.
+
+Sign-off run
+------------
+
+The testbench was not changed, so the draw stays as it was. On commit 7172c7a,
+``signoff run signoff/dematch_partition.toml --only bench,mutants -j 4``
+drew the same mutants as R7 with the same verdicts, in 3 min 38 s::
+
+    PASS  bench        12 of 12 items passed, 68 s
+    PASS  mutants      2 of 2 items passed, 215 s
+
+That is 29 of 30 caught over all modules (3 proved equivalent by the sign-off
+and replaced) and 16 of 20 in control logic, against bars of 26 and 14. The
+five survivors are the ones above. They stay survivors of the draw, and the
+proofs above show that none of them can change a port.

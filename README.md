@@ -101,6 +101,7 @@ On 8 threads the partition takes about 70 minutes to its views and the top about
 |---|---|
 | `signoff` | the project's sign-off; only `SIGNOFF PASS` counts as signed off |
 | Yosys 0.69 with `read_slang` | synthesis |
+| SBY 0.68 with `yosys-abc`, `yosys-smtbmc` and Yices 2 | the proofs of the partition's surviving mutants (`make mutant-proofs`) |
 | OpenROAD | floorplan, placement, clock tree, routing, ECO, abstracts, checks |
 | Verilator 5.046 | the bench, through `signoff`, the scan shift simulation and the SRAM pin checks |
 | Icarus Verilog 13 | the four-state reset check |

@@ -264,11 +264,33 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 12,795 cells, 1,793 um2
      - ``closure_54.rst``
+   * - R8
+     - 7172c7a
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS, clean build, not resumed
+     - +130.2
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 54,407 cells, 8,128 um2, 54.4%
+     - ``closure_release.rst``
+   * - T13
+     - 7172c7a
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R8), SIGNOFF PASS, clean build, not resumed; every project check passes
+     - +49.7
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0
+     - 13,071 cells, 1,813 um2
+     - ``closure_release.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` were written from the placed databases of
 runs R6 and T9 by ``make pictures``. ``dematch_partition_final.png``,
 ``firn_ddm_final.png`` and ``firn_ddm_final_small.png`` are written from the
-final databases of runs R7 and T12 by ``make pictures-final``. Both use
+final databases of runs R8 and T13 by ``make pictures-final``. Both use
 ``scripts/layout_picture.py``.
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

@@ -352,38 +352,41 @@ renames ``rst_n`` in the copy's func constraints and expects the func readback
 to fail on the missing port.
 
 On runs R6 and T9, with the views already written, ``make handoff`` took
-12 minutes for the partition and 5 for the top, at four threads. On R7 and
-T12 it took 14.7 minutes for both levels and passed, and ``make
-handoff-demo`` failed on both spoiled views, as it must. Most of it
-goes to the OpenSTA and OpenROAD sessions, eight a level, which each read the
-cells and the SPEF at three corners.
+12 minutes for the partition and 5 for the top, at four threads. On R8 and
+T13 it ran at four threads beside the project checks and passed in 20.9
+minutes, 14.2 for the partition and 6.6 for the top, counted from the log's
+creation to the last readback log. ``make handoff-demo`` was not run on R8
+and T13. Most of the time goes to the OpenSTA and OpenROAD sessions, eight a
+level, which each read the cells and the SPEF at three corners.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Partition (R6)
-     - Top (T9)
+     - Partition (R8)
+     - Top (T13)
    * - extraction
      - 0.5 min
      - 0.2 min
    * - constraints, four modes
-     - 6.5 min
-     - 2.8 min
+     - 7.5 min
+     - 3.6 min
    * - readback
-     - 5.2 min
-     - 2.3 min
+     - 6.2 min
+     - 2.9 min
 
 Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs
 rests on their typical views, so it is an estimate in all of these views.
 
-Results of R7 and T12
+Results of R8 and T13
 ---------------------
 
-The checks ran on the final databases of the partition's run R7 and the
-top's run T12, with the slice flat. The SRAMs have a typical view only, so
-every figure through them is an estimate.
+The checks ran on the final databases of the partition's run R8 and the
+top's run T13, with the slice flat. The SRAMs have a typical view only, so
+every figure through them is an estimate. The latest ``clk`` pin of the top
+and of each partition is an SRAM clock pin, so the skew, insertion delay and
+separation figures are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -393,51 +396,51 @@ every figure through them is an estimate.
      - FF
      - Result
    * - setup WNS, func, capture and bist
-     - +41.2 ps
-     - +180.6 ps
+     - +49.5 ps
+     - +187.6 ps
      - pass
    * - setup WNS, shift
-     - +842.4 ps
-     - +882.3 ps
+     - +856.6 ps
+     - +902.5 ps
      - pass
    * - hold WNS, func, capture and bist
-     - +22.0 ps
-     - +6.7 ps
+     - +26.1 ps
+     - +8.0 ps
      - pass
    * - hold WNS, shift
-     - +22.0 ps
-     - +6.7 ps
+     - +28.7 ps
+     - +8.1 ps
      - pass
    * - skew of ``clk``, each partition, flops and register files
-     - 40.9 ps
+     - 41.0 ps
      - 25.9 ps
      - pass
    * - skew of ``clk``, the top's own registers and SRAMs
-     - 51.4 ps
-     - 44.6 ps
+     - 66.6 ps
+     - 59.5 ps
      - pass
    * - skew of ``clk``, the whole slice
-     - 69.1 ps
-     - 47.3 ps
+     - 70.2 ps
+     - 59.5 ps
      - pass
    * - insertion delay of ``clk``, the whole slice
-     - 381.4 to 450.5 ps
-     - 230.9 to 278.1 ps
+     - 388.7 to 458.9 ps
+     - 235.1 to 294.5 ps
      -
    * - smallest separation of adjacent shift groups
-     - 1,836.9 ps (groups 0-1)
-     - 1,897.1 ps (groups 0-1)
+     - 1,829.8 ps (groups 0-1)
+     - 1,885.2 ps (groups 0-1)
      - pass
    * - utilization, partition
      - 54.4%
      -
      - pass
    * - utilization, top, with the macros and outside them
-     - 80.0%, 10.1%
+     - 80.0%, 10.2%
      -
      - no limit
    * - SLVT share, partition and top
-     - 0.03% (16 cells), 0.04% (5 cells)
+     - 0.03% (16 cells), 0.05% (6 cells)
      -
      - pass
    * - shift IR drop at 1.25 times shift power, partition (VDD / VSS)
@@ -453,13 +456,20 @@ every figure through them is an estimate.
      -
      - pass
 
-The worst hold path at FF lies inside a partition and ends at a register
-file (``fetch_address[72]_reg`` to ``u_blockq.u_macro``), so it is an
-estimate. In run T11 flat timing missed hold at FF by 9.8 ps on the paths
-from the partitions' result registers to the top's ``u_merge`` registers,
-which sign-off read as met through the partitions' views. The top's flow
-now derates the partitions' early arcs (``runs/closure_54.rst``), and T12
-meets those paths.
+The worst hold path at FF in func, capture and bist runs from the top's
+input ``in_sign[8]`` to ``sign[8]_reg``, and in shift it lies inside a
+partition (``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
+``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``). Neither touches
+an SRAM. In run T11 flat timing missed hold at FF by 9.8 ps on the paths from
+the partitions' result registers to the top's ``u_merge`` registers, which
+sign-off read as met through the partitions' views. The top's flow now
+derates the partitions' early arcs (``runs/closure_54.rst``), and in T13 the
+worst of those paths has +9.6 ps at FF (``u_partition1/res_data[40]_reg`` to
+``u_merge.res_data_q[104]_reg``).
+
+The same run passed the scan shift simulation of both final netlists (106
+chains, 37,998 flops, no flop wrong), the reset check (1,313 edges in the
+partition and 1,266 at the top) and the SRAM pin checks.
 
 The shift power of the partition is 5.5 mW in the cells plus 6 mW in the
 three register files. The worst node of both rails lies on the composition

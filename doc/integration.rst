@@ -276,7 +276,10 @@ Figures
 
 Sign-off figures are from ``build/signoff/LEVEL/report.json``, and the flat
 figures from ``scripts/checks/clock_skew.py`` and ``flat_timing.py`` on the
-sessions in ``build/checks/flat/firn_ddm`` (T11 with R7 flat).
+sessions in ``build/checks/flat/firn_ddm`` (T13 with R8 flat). The latest
+``clk`` pin at both corners is the clock pin of ``u_sign_delay.u_sign1.u_macro``,
+whose load comes from the SRAM's typical view, so the insertion delay and the
+skew are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -287,71 +290,70 @@ sessions in ``build/checks/flat/firn_ddm`` (T11 with R7 flat).
      - Source
    * - Outline
      - 320.976 x 278.100 um, 89,263.4 um2, aspect 1.15, core margin 1.08 um
-     - T11
+     - T13
      - sign-off placement
    * - Partition outline
      - 146.232 x 114.480 um, R0 in the north row and MX in the south row
-     - R7, T11
+     - R8, T13
      - sign-off placement, ``6_final.def``
    * - Placed cells
-     - 12,667 at the top and 54,406 in each partition
-     - T11, R7
+     - 13,071 at the top and 54,407 in each partition
+     - T13, R8
      - sign-off placement
    * - Signal pins
      - 338
-     - T11
+     - T13
      - ``build/firn_ddm/6_final.def``
    * - Supply straps on M9
      - 59 of VDD, 59 of VSS
-     - T11
+     - T13
      - ``build/firn_ddm/6_final.def``
    * - Bumps and feed points
      - 42 bumps, 21 of each net, with 69 VDD and 69 VSS feed points
-     - T12
+     - T13
      - ``signoff/firn_ddm.toml``
    * - Supply current, functional workload and 1.25 times it
-     - 340 and 425 mA (214.41 mW at 0.63 V), estimate
-     - T11 with R7
+     - 340 and 426 mA (214.46 mW at 0.63 V), estimate
+     - T13 with R8
      - sign-off power, ``power.rst``
    * - Slice static drop at 1.25 times functional power (VDD / VSS)
-     - not known, because the top's functional drop was not measured with
-       the partitions' power
-     - T11 with R7
+     - 2.31 / 2.38%, limit 3%, estimate
+     - T13 with R8
      - ``power.rst``
    * - ``clk`` insertion delay, pin to flops and SRAM clock pins
-     - 380.4 to 460.3 ps at SS, 230.9 to 282.5 ps at FF
-     - T11 with R7
+     - 388.7 to 458.9 ps at SS, 235.1 to 294.5 ps at FF, estimate
+     - T13 with R8
      - ``clock_skew.py``
    * - ``clk`` mean arrival at the port registers
-     - 405.6 ps at SS, 305.5 ps at TT, 248.4 ps at FF
-     - T11
+     - 411.0 ps at SS, 309.6 ps at TT, 251.9 ps at FF
+     - T13
      - sign-off clocks
    * - Port registers' spread from the mean, limit 50 ps
-     - 16.4 ps at SS, 14.5 ps at TT, 13.9 ps at FF
-     - T11
+     - 25.4 ps at SS, 23.7 ps at TT, 23.8 ps at FF
+     - T13
      - sign-off clocks
    * - Slice skew of ``clk``, limit 100 ps
-     - 79.8 ps at SS, 51.6 ps at FF
-     - T11 with R7
+     - 70.2 ps at SS, 59.5 ps at FF, estimate
+     - T13 with R8
      - ``clock_skew.py``
    * - ``test_clk`` mean arrival at the ring
-     - 117.4 ps at SS, 86.1 ps at TT, 68.9 ps at FF
-     - T11
+     - 118.0 ps at SS, 86.1 ps at TT, 68.6 ps at FF
+     - T13
      - sign-off clocks
    * - Worst setup, func and capture at SS
-     - +43.0 ps, ``in_label[3]`` to ``label[3]_reg``
-     - T11
+     - +49.7 ps, ``in_label[0]`` to ``label[0]_reg``
+     - T13
      - sign-off slack
    * - Worst hold, every mode at FF
-     - +8.0 ps, ``u_sign_delay.u_sign0.u_collar.wr_data[30]_reg`` to
-       ``u_sign_delay.u_sign0.u_macro``, estimate
-     - T11
+     - +8.2 ps, ``u_merge.res_data_q[110]_reg`` to
+       ``u_merge.res_data_q[108]_reg``
+     - T13
      - sign-off slack
    * - Worst hold, func, capture and bist at FF, flat
-     - -9.8 ps, ``u_partition0/res_data[34]_reg`` to
-       ``u_merge.res_data_q[34]_reg``, failing (``checks.rst``)
-     - T11 with R7
+     - +8.0 ps, ``in_sign[8]`` to ``sign[8]_reg``
+     - T13 with R8
      - ``flat_timing.py``
 
-The pin table is taken from T11's ``6_final.def``, which agrees pin for pin
-with T11's abstract (``build/firn_ddm/firn_ddm.lef``).
+The pin table is taken from T13's ``6_final.def``, which agrees pin for pin
+with T13's abstract (``build/firn_ddm/firn_ddm.lef``). No pin has moved
+since T11.

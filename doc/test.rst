@@ -184,14 +184,14 @@ A low ``rst_n`` stops a run and leaves the SRAM contents undefined.
 Figures
 -------
 
-Timing figures at the top (T11) are sign-off's, which times the partitions
+Timing figures at the top (T13) are sign-off's, which times the partitions
 through their Liberty views, unless the source is ``flat_timing.py`` or
-``group_separation.py``. Those two time T11 with the R7 partitions flat, one
+``group_separation.py``. Those two time T13 with the R8 partitions flat, one
 corner a session (``build/checks/flat/firn_ddm``). Paths that touch an SRAM
-rest on typical-only SRAM views and are estimates. The worst sign-off hold
-paths at FF of both levels and the worst flat shift hold path end at an SRAM
-and are marked as estimates. None of the other worst paths below crosses
-one.
+rest on typical-only SRAM views and are estimates. None of the worst paths
+below touches one. The latest clock pin of every group, however, is an SRAM
+clock pin, whose load comes from the SRAM's typical view, so the latest shift
+latencies and the separations are marked as estimates.
 
 .. list-table::
    :header-rows: 1
@@ -202,93 +202,93 @@ one.
      - Source
    * - Top chains
      - 10 chains of 218 or 219 flops, 2,186 flops
-     - T11
+     - T13
      - ``build/firn_ddm/scan_chains.txt``
    * - Partition chains
      - 23 chains of 373 flops and one of 374, 8,953 flops
-     - R7
+     - R8
      - ``build/dematch_partition/scan_chains.txt``
    * - Slice chains and shift pulses per load
      - 106 chains, 37,998 flops, 374 pulses (3.74 us at 100 MHz)
-     - T11, R7
+     - T13, R8
      - ``build/scan/firn_ddm/run.log``
    * - Scan shift simulation, final netlists
      - pass, 0 flops wrong after load, capture and unload
-     - T11, R7
+     - T13, R8
      - ``build/scan/firn_ddm/run.log``, ``build/scan/dematch_partition/run.log``
    * - Shift latency from the phase's edge, group 0 (SS / FF)
-     - 493.6 to 630.7 / 280.1 to 372.4 ps, 2,190 clock pins
-     - T11, R7
+     - 497.1 to 651.5 / 281.9 to 390.3 ps, 2,190 clock pins, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Shift latency, group 1 (SS / FF)
-     - 467.6 to 590.6 / 268.6 to 339.5 ps, 8,959 clock pins
-     - T11, R7
+     - 481.3 to 605.4 / 275.5 to 347.1 ps, 8,959 clock pins, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Shift latency, group 2 (SS / FF)
-     - 488.4 to 613.0 / 285.7 to 358.2 ps
-     - T11, R7
+     - 492.4 to 617.1 / 284.0 to 356.0 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Shift latency, group 3 (SS / FF)
-     - 465.5 to 587.4 / 267.4 to 337.6 ps
-     - T11, R7
+     - 469.3 to 591.6 / 270.4 to 341.0 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Shift latency, group 4 (SS / FF)
-     - 500.0 to 624.9 / 290.2 to 362.6 ps
-     - T11, R7
+     - 478.1 to 601.1 / 277.6 to 348.8 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Separation of groups 0-1 (SS / FF), at least 1,600 ps
-     - 1,836.9 / 1,896.1 ps
-     - T11, R7
+     - 1,829.8 / 1,885.2 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Separation of groups 1-2 (SS / FF)
-     - 1,897.7 / 1,946.2 ps
-     - T11, R7
+     - 1,887.0 / 1,936.9 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Separation of groups 2-3 (SS / FF)
-     - 1,852.5 / 1,909.2 ps
-     - T11, R7
+     - 1,852.2 / 1,914.5 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Separation of groups 3-4 (SS / FF)
-     - 1,912.6 / 1,952.6 ps
-     - T11, R7
+     - 1,886.5 / 1,936.5 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Separation of groups 4-0, next rotation (SS / FF)
-     - 1,868.7 / 1,917.5 ps
-     - T11, R7
+     - 1,896.0 / 1,933.1 ps, estimate
+     - T13, R8
      - ``group_separation.py``
    * - Shift setup, worst at SS
-     - +843.4 ps at the top, +5,253.6 ps in the partition
-     - T11, R7
+     - +856.6 ps at the top, on ``bist_start`` to
+       ``u_bist.u_start_sync.meta_q_reg``, and +5,253.8 ps in the partition,
+       on ``scan_in[0]`` to ``g_engine[0].u_engine.label_next[1][18]_reg``
+     - T13, R8
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst
-     - +8.0 ps at FF at the top, on
-       ``u_sign_delay.u_sign0.u_collar.wr_data[30]_reg`` to
-       ``u_sign_delay.u_sign0.u_macro``, and +6.7 ps at FF in the partition,
-       on ``fetch_address[72]_reg`` to ``u_blockq.u_macro``, estimates
-     - T11, R7
+     - +8.2 ps at FF at the top, on ``u_merge.res_data_q[110]_reg`` to
+       ``u_merge.res_data_q[108]_reg``, and +8.1 ps at FF in the partition,
+       on ``g_engine[2].u_engine.s1_lead[1]_reg`` to
+       ``g_engine[2].u_engine.lead_position[1]_reg``
+     - T13, R8
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst, flat
-     - +6.7 ps at FF, on ``u_partition0/fetch_address[72]_reg`` to
-       ``u_partition0/u_blockq.u_macro``, estimate
-     - T11, R7
+     - +8.1 ps at FF, on ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg``
+       to ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``
+     - T13, R8
      - ``flat_timing.py``
    * - Capture setup at SS / hold at FF
-     - +43.0 / +8.0 ps at the top, +130.3 / +6.7 ps in the partition, the
-       hold figures estimates
-     - T11, R7
+     - +49.7 / +8.2 ps at the top, +130.2 / +8.1 ps in the partition
+     - T13, R8
      - ``build/signoff/LEVEL/report.json``
    * - Capture setup at SS / hold at FF, flat
-     - +37.3 / -9.8 ps (hold TNS -45.1 ps), failing on
-       ``u_partition0/res_data[34]_reg`` to ``u_merge.res_data_q[34]_reg``
-       and other paths from the partitions' result registers to
-       ``u_merge``
-     - T11, R7
+     - +49.5 / +8.0 ps, on ``in_label[0]`` to ``label[0]_reg`` and
+       ``in_sign[8]`` to ``sign[8]_reg``. The worst path from a partition's
+       result registers to ``u_merge`` has +9.6 ps at FF
+     - T13, R8
      - ``flat_timing.py``
    * - BIST run, gate simulation of the final netlist
      - ``bist_done`` 5,143 cycles after the ``bist_start`` edge, ``bist_fail``
        0, and 1 with a fault in ``u_partition2.u_outq.u_macro`` or
        ``u_sign_delay.u_sign1.u_macro``
-     - T11
+     - T13
      - ``build/signoff/firn_ddm/gatesim``
 
 To refresh the table, run ``make scan-shift`` and ``make checks-timing

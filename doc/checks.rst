@@ -355,8 +355,8 @@ On runs R6 and T9, with the views already written, ``make handoff`` took
 12 minutes for the partition and 5 for the top, at four threads. On R8 and
 T13 it ran at four threads beside the project checks and passed in 20.9
 minutes, 14.2 for the partition and 6.6 for the top, counted from the log's
-creation to the last readback log. ``make handoff-demo`` was not run on R8
-and T13. Most of the time goes to the OpenSTA and OpenROAD sessions, eight a
+creation to the last readback log. ``make handoff-demo`` on R8's views then
+failed the LEF readback and the func readback, as it must. Most of the time goes to the OpenSTA and OpenROAD sessions, eight a
 level, which each read the cells and the SPEF at three corners.
 
 .. list-table::

@@ -221,6 +221,22 @@ earliest and the latest clock pin of the slice lie at the top
 the figure is the top's own skew. Why it rose with T13's new placement was
 not looked into. It stays 40 ps inside the limit.
 
+At the release commit
+---------------------
+
+The commits after 7172c7a change documents, records, ``formal/mutants`` and
+a Makefile target that ``make signoff`` does not call. ``make -j2 signoff``
+at commit 87046a7, in the same clone and build folder, reran no flow stage
+and neither sign-off, because no stamp's inputs had changed:
+
+.. code-block:: text
+
+   sign-off dematch_partition: exit 0
+   sign-off firn_ddm: exit 0
+   scan shift: model is up to date
+
+It ran the own checks again, and each passed, with the same figures.
+
 What was not run
 ----------------
 

@@ -201,23 +201,23 @@ signoff run signoff/dematch_partition.toml --only layout,timing -j 8 --out build
 | detailed-route markers | none |
 | clock-pin slew at TT | at most 60 ps |
 
-The partition as it stands meets every target. The figures below are from sign-off's layout and timing checks on `6_final.odb`, in every mode, with the register files timed by their typical view.
+The partition meets every target. The figures below are from sign-off's report of run R8 (commit 7172c7a) on `6_final.odb`, in every mode, with the register files timed by their typical view, so the figures that cross them are estimates.
 
 | Result | Value |
 |---|---|
-| setup WNS at SS | +12.0 ps, TNS 0 |
-| worst hold | +1.1 ps at FF (+12.9 ps at SS) |
-| clock latency at SS | 201 ps |
-| skew at the flops and register files | 29 ps |
-| worst clock-pin slew at TT | 14 ps |
-| tree | 1,003 buffers, 31 dummy loads, 3 register-file buffers |
-| hold buffers | 1,540 |
+| setup WNS at SS | +130.2 ps, TNS 0 |
+| worst hold | +8.1 ps at FF (+28.7 ps at SS) |
+| clock latency at SS | 214 ps |
+| skew at the flops and register files | 29.8 ps |
+| worst clock-pin slew at TT | 13.2 ps |
+| hold buffers | 1,590 at the clock stage, 96 at routing, 29 pads in the ECO |
 | global-route overflow | 0 |
 | detailed-route markers | 0 |
-| wire | 271,587 um, 590,361 vias, none on M1 or above M6 |
-| placed cells | 54,157, 8,108 um2, 51.7% of the core |
+| wire | 272,372 um, 590,823 vias, none on M1 or above M6 |
+| placed cells | 54,407, 8,128 um2, 54.4% of the core |
+| static IR drop | 0.34% of VDD at the composition table, limit 0.4% |
 
-The static IR drop (1.15% of VDD at the composition table) is above sign-off's 0.4% limit, which is a matter of the power grid rather than of these stages. The stages take about 2, 23 and 2 minutes at 8 threads, and the detailed router takes 15 of the 23.
+The clock tree and routing stages took 1.6 and 23.7 minutes at 8 threads, and the ECO 21.3 minutes in three passes.
 
 ## Checks
 

@@ -92,7 +92,7 @@ The lines of the verdicts:
 and ``record`` because the run only writes its figures to
 ``runs/signoff.csv``. ``signoff lock`` from the working folder passes.
 
-R8 placed and routed as R7 did, with no global-route overflow (27.3% of the
+R8 routed with no global-route overflow (27.3% of the
 capacity in use) and no marker after detailed routing. Its ECO padded 28
 endpoints in the first pass and one more in the second, where extraction
 read +6.7 ps at FF, which is R7's sign-off figure. The third pass found
@@ -132,9 +132,9 @@ Margins by corner, from sign-off (``scripts/margins.py``):
 
 The worst setup path of T13 is ``in_label[0]`` to ``label[0]_reg`` (port
 budget), and its worst hold path lies inside ``u_merge``. The shift-mode
-path that T12 missed, ``scan_in[34]`` to ``u_partition1/scan_in[0]``, is no
-longer the worst of its mode, which stands at +18.8 ps at SS and +8.2 ps at
-FF.
+path that T12 missed, ``scan_in[34]`` to ``u_partition1/scan_in[0]``, is not
+among the worst paths that sign-off lists for its mode, whose worst hold is
++18.8 ps at SS and +8.2 ps at FF.
 
 Stage times
 -----------

@@ -266,6 +266,14 @@ flat, one corner a session, as ``scripts/checks/flat_sta.tcl`` does. The
 Liberty models are for implementation, and they time every path between the
 pins with that corner's latency.
 
+The Liberty models carry no ``max_transition`` on their input pins, and the
+constraints of release 1.0 set no slew limit, so a tool that reads them does
+not check slew at those pins. Set ``set_max_transition 320`` (ps) on your
+design, which is the limit of the cells behind every input. In T13 eight
+partition input pins are over it after extraction at SS, the worst
+``u_partition3/cfg_data[13]`` at 389.9 ps, timed with the partitions'
+views on T13's extraction.
+
 The SRAMs have typical views only, which every corner reads with a 10%
 derate. Every timing figure of a path that touches an SRAM, in the Liberty
 models, in the flat timing and in sign-off, is therefore an estimate, and so

@@ -237,6 +237,31 @@ and neither sign-off, because no stamp's inputs had changed:
 
 It ran the own checks again, and each passed, with the same figures.
 
+Found after the run
+-------------------
+
+Slew at the partitions' input pins is not checked anywhere. A session on
+T13's routed database with its SPEF at SS, reading the partitions' views,
+lists 114 nets from the top into two or more partitions, and 8 of their
+partition pins over 320 ps:
+
+.. code-block:: text
+
+   ROUTED: 114 nets, driver over 320 ps: 0, a load over 320 ps: 8
+   max_slew_violation_count: 0
+
+The worst is ``u_partition3/cfg_data[13]`` at 389.9 ps, which inside the
+partition drives the A pin of a ``BUFx2`` with a 320 ps limit. The views
+that ``flow/abstract.tcl`` writes carry no ``max_transition`` on any of
+their 174 input pins, OpenSTA applies a library's default limit to output
+pins only, and the top's constraints set none, so STA counts no violation.
+``repair_design`` splits a net only for a load over its limit, so on these
+nets it can only resize the driver, which is why the clock stage's rule
+(``BUFx6f`` drivers) was needed. With ``set_max_transition 320`` on the
+design, the same repair on T13's global-route database buffered 77 nets and
+left two ``bist_addr[6]`` pins over the limit (431 and 447 ps). The fix was
+not built into this release.
+
 What was not run
 ----------------
 

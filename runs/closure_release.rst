@@ -258,7 +258,8 @@ pins only, and the top's constraints set none, so STA counts no violation.
 ``repair_design`` splits a net only for a load over its limit, so on these
 nets it can only resize the driver, which is why the clock stage's rule
 (``BUFx6f`` drivers) was needed. With ``set_max_transition 320`` on the
-design, the same repair on T13's global-route database buffered 77 nets and
+design, the same repair on T13's clock-tree database with global-route
+parasitics buffered 77 nets and
 left two ``bist_addr[6]`` pins over the limit (431 and 447 ps). The fix was
 not built into this release.
 

@@ -263,6 +263,29 @@ parasitics buffered 77 nets and
 left two ``bist_addr[6]`` pins over the limit (431 and 447 ps). The fix was
 not built into this release.
 
+A trial build of the top, not committed, added only
+``set_max_transition 320 [current_design]`` to ``firn_ddm.common.sdc`` and
+rebuilt the top from synthesis on R8's views. Its ECO fixed every partition
+input pin, but four ``scan_out`` ports stayed over the limit through all
+three passes, and the fourth pass counted them as left:
+
+.. code-block:: text
+
+   scan_out[2]                           320.00  410.25  -90.25 (VIOLATED)
+   scan_out[1]                           320.00  399.68  -79.68 (VIOLATED)
+   scan_out[31]                          320.00  371.50  -51.50 (VIOLATED)
+   scan_out[9]                           320.00  325.57   -5.57 (VIOLATED)
+   ECO pass 4: unconverged 5_eco_p3 4
+
+Sign-off's ``electrical`` check, which now had a limit to apply, failed on
+the same ports (``slew/func/SS: 4 pins over; worst scan_out[2] 0.4103 ns``),
+while ``slack`` passed with +30.6 ps of setup and +8.1 ps of hold. The ECO
+can only swap a driver for a ``BUFx6f``, and these nets' slew comes from the
+wire to the port, so each pass swapped the same ``BUFx6f`` drivers again. It
+also swapped one ``BUFx12f`` down to a ``BUFx6f``. The ECO needs a buffer
+placed beside the far load or port where the driver is already strong, and
+must never swap a stronger buffer down.
+
 What was not run
 ----------------
 

@@ -282,9 +282,24 @@ the same ports (``slew/func/SS: 4 pins over; worst scan_out[2] 0.4103 ns``),
 while ``slack`` passed with +30.6 ps of setup and +8.1 ps of hold. The ECO
 can only swap a driver for a ``BUFx6f``, and these nets' slew comes from the
 wire to the port, so each pass swapped the same ``BUFx6f`` drivers again. It
-also swapped one ``BUFx12f`` down to a ``BUFx6f``. The ECO needs a buffer
-placed beside the far load or port where the driver is already strong, and
-must never swap a stronger buffer down.
+also swapped one ``BUFx12f`` down to a ``BUFx6f``. A second trial kept the limit and changed the ECO's slew repair, also not
+committed: a buffer weaker than a ``BUFx6f`` is still swapped for one, and
+any other driver gets a ``BUFx4`` halfway between it and its first pin over
+the limit, which now serves the pins over it. The eco stage of the first
+trial's routed top was run again by hand with that script. A ``BUFx4``
+beside the port, tried first, only moved the violation to its own input.
+
+.. code-block:: text
+
+   ECO: scan_out[2]_chain, BUFx4 halfway to 1 far pins of BUFx6f_ASAP7_75t_R scan_out_buffer_2
+   ECO SS: 0 nets over the slew limit
+   ECO pass 3: converged 5_eco_p2
+   PASS  electrical   25 of 25 items passed, 74 s
+   PASS  slack        72 of 72 items passed, 74 s
+   figures: period_ns=1 setup_slack_ns=0.030542 hold_slack_ns=0.008067
+
+Only ``slack`` and ``electrical`` were run on it. The change to the shared
+ECO script reruns the partition's ECO too, and was not tried there.
 
 What was not run
 ----------------

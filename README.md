@@ -17,7 +17,7 @@ The release contains:
 - `make handoff`, which writes and reads back GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode and the chain descriptions of both levels;
 - the integration, test and power notes in `doc/`.
 
-What stays open is listed under Open below. None of it is a sign-off miss.
+What stays open is listed under Open below. None of it fails a sign-off check, but one item is an electrical miss that sign-off does not see: slew over 320 ps at eight partition input pins, found after the release run.
 
 ## Targets
 

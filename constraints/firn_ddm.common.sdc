@@ -58,6 +58,14 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 5 [all_outputs]
 
+# Slew limit on every pin of the top. The partitions' timing views carry no
+# max_transition on their input pins, so without a limit here neither the
+# repair nor the sign-off's electrical check judges the wires into them, and
+# run T13 read 8 partition pins over the 320 ps of the cells behind them
+# (u_partition3/cfg_data[13] at 389.9 ps at SS). 320 ps is the library's
+# default_max_transition, which its cells' tables end at.
+set_max_transition 320 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set data_inputs [get_ports in_*]

@@ -102,27 +102,16 @@ for {set round 1} {$round <= 4} {incr round} {
       continue
     }
     set pin [find_endpoint $pin_name]
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm ne "NULL"} {
-      lassign [$iterm getAvgXY] found x y
-    } else {
-      set bterm [$block findBTerm $pin_name]
-      if {$bterm eq "NULL"} {
-        error "ECO: no cell pin or port for the endpoint $pin_name"
-      }
-      set box [$bterm getBBox]
-      set x [$box xMin]
-      set y [$box yMin]
-    }
+    lassign [endpoint_xy $pin] x y
     # Put the pad five rows off the endpoint. Legalized right beside a flop's
     # SI pin, four pads of run T7 left shorts that the router could not clear.
-    set pad_y [expr {[ord::dbu_to_microns $y] + $eco_pad_row_offset}]
+    set pad_y [expr {$y + $eco_pad_row_offset}]
     if {$pad_y > $core_top} {
-      set pad_y [expr {[ord::dbu_to_microns $y] - $eco_pad_row_offset}]
+      set pad_y [expr {$y - $eco_pad_row_offset}]
     }
     incr padded
     insert_buffer -buffer_cell $eco_pad_cell -net [endpoint_net $pin] -load_pins $pin \
-      -location [list [ord::dbu_to_microns $x] $pad_y] \
+      -location [list $x $pad_y] \
       -buffer_name eco_hold_p${eco_pass}_${round}_$padded -net_name eco_hold_net_p${eco_pass}_${round}_$padded
   }
   puts "ECO: round $round padded $padded endpoints"
@@ -132,25 +121,52 @@ for {set round 1} {$round <= 4} {incr round} {
   }
 }
 
-# Strengthen the driver of every net over its slew limit at SS. A buffer is
-# swapped for a BUFx6f, and any other driver gets a BUFx4 beside it for the
-# whole net.
+# Strengthen the driver of every net over its slew limit at SS. A buffer
+# weaker than a BUFx6f is swapped for one. Where the driver is a stronger
+# buffer or another cell, the slew comes from the wire to the far pins: a
+# BUFx4 halfway between the driver and the first pin over the limit takes
+# over the pins over it. In a trial on run T13's top, swapping the drivers of
+# four scan_out ports gave the same slew in every pass, and a BUFx4 beside
+# the port only moved the miss to its own input.
+set core [$block getCoreArea]
+set core_box [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $dbu}]
+set slew_buffers 0
 dict for {net_name driver_name} $eco_slew_drivers {
   set driver [find_endpoint $driver_name]
   set net [endpoint_net $driver]
   set driver_cell [get_cells -of_objects $driver]
   set master [get_property $driver_cell ref_name]
-  if {[regexp {^BUFx[0-9]+f?_ASAP7_75t_([LRS]L?)$} $master -> flavour]} {
+  if {[regexp {^BUFx([0-9]+)f?_ASAP7_75t_([LRS]L?)$} $master -> drive flavour] && $drive < 6} {
     puts "ECO: $net_name, $master [get_full_name $driver_cell] swapped for BUFx6f"
     replace_cell $driver_cell BUFx6f_ASAP7_75t_$flavour
-  } else {
-    set iterm [sta::sta_to_db_pin $driver]
-    lassign [$iterm getAvgXY] found x y
-    puts "ECO: $net_name, $master [get_full_name $driver_cell] buffered with BUFx4"
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-      -buffer_name eco_slew -net_name eco_slew_net
+    continue
   }
+  # The pins over the limit other than the driver, or else every load
+  set far_pins {}
+  foreach pin_name [dict get $eco_slew_pins $net_name] {
+    if {$pin_name ne $driver_name} {
+      lappend far_pins [find_endpoint $pin_name]
+    }
+  }
+  if {[llength $far_pins] == 0} {
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      lappend far_pins $pin
+    }
+    foreach port [get_ports -quiet -of_objects $net -filter "direction == output"] {
+      lappend far_pins $port
+    }
+  }
+  lassign [endpoint_xy $driver] driver_x driver_y
+  lassign [endpoint_xy [lindex $far_pins 0]] far_x far_y
+  lassign $core_box core_x0 core_y0 core_x1 core_y1
+  set x [expr {min(max(($driver_x + $far_x) / 2.0, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max(($driver_y + $far_y) / 2.0, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  incr slew_buffers
+  puts [format "ECO: %s, BUFx4 at (%.1f, %.1f) for %d far pins of %s %s" $net_name $x $y \
+    [llength $far_pins] $master [get_full_name $driver_cell]]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -load_pins $far_pins \
+    -location [list $x $y] \
+    -buffer_name eco_slew_p${eco_pass}_$slew_buffers -net_name eco_slew_net_p${eco_pass}_$slew_buffers
 }
 incr changes [dict size $eco_slew_drivers]
 

@@ -55,6 +55,7 @@ if {$corner eq "SS"} {
   report_check_types -max_slew -violators
   set slew_report [sta::redirect_string_end]
   set drivers {}
+  set slew_pins {}
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
       continue
@@ -63,9 +64,11 @@ if {$corner eq "SS"} {
     set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
     if {$driver ne ""} {
       dict set drivers [get_full_name $net] [get_full_name $driver]
+      dict lappend slew_pins [get_full_name $net] $pin_name
     }
   }
   puts $findings [list set eco_slew_drivers $drivers]
+  puts $findings [list set eco_slew_pins $slew_pins]
   puts "ECO $corner: [dict size $drivers] nets over the slew limit"
 }
 close $findings

@@ -21,3 +21,21 @@ proc endpoint_net {pin} {
   }
   return [sta::find_net [[$bterm getNet] getName]]
 }
+
+# Return the location in microns of a cell pin or a port
+proc endpoint_xy {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm ne "NULL"} {
+    lassign [$iterm getAvgXY] found x y
+  } else {
+    set name [get_full_name $pin]
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "ECO: no cell pin or port $name"
+    }
+    set box [$bterm getBBox]
+    set x [$box xMin]
+    set y [$box yMin]
+  }
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}

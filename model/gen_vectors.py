@@ -541,6 +541,47 @@ def port_set(rng):
     return blocks
 
 
+# Counts 3, 4, 4, 117 carry 64.6 bits, so a block completes exactly one engine
+# word, at the amplitude that its labels choose, and its tail writes the other
+# three. The crossing of 64 bits can be placed at any amplitude from 10 to 126.
+DEADLINE_PROFILE = Profile.make((3, 4, 4, 117), K_LIMIT)
+
+# Amplitude at which the j-th block after a last block completes its word, for
+# j = 1 to 15, as model/deadline_search.py finds them for mutant 99 and for an
+# arbiter without boost. The block on engine e and context c + i of a
+# partition, where the last block is on engine 0 and context c, is j = 4i + e.
+# None leaves a filler block.
+DEADLINE_PATTERNS = [
+    [121, 112, 102, 94, 86, 78, 72, 62, 54, 46, 39, 30, 22, 14, 11],
+    [120, 113, 102, 94, 86, 79, None, 62, 54, 46, 38, 30, 22, 14, 12],
+]
+DEADLINE_FILLER = 40
+DEADLINE_TURN = 120
+
+
+def deadline_set(rng):
+    # A last block completes its word at amplitude 126, five cycles before its
+    # tail starts, and the pattern makes the other 15 contexts of its partition
+    # complete theirs around that tail start. The patterns are placed with the
+    # last block in each of the four contexts, so that one of them meets the
+    # earliest result read whatever the phase. The block four before the last
+    # one writes the last word ahead of the pattern, which leaves the arbiter's
+    # turn at engine 1.
+    amplitudes = [DEADLINE_FILLER] * 16
+    for pattern in range(8):
+        amplitudes[-4] = DEADLINE_TURN
+        amplitudes.append(126)
+        amplitudes += [at or DEADLINE_FILLER for at in DEADLINE_PATTERNS[pattern // 4]]
+        amplitudes += [DEADLINE_FILLER] * 4
+
+    # Give every partition the same sequence, one block each in turn
+    blocks = []
+    for at in amplitudes:
+        for _ in range(4):
+            blocks.append(steered_block(0, DEADLINE_PROFILE, {64: at}, rng, lambda counts: counts[-1] < 128))
+    return blocks
+
+
 def capture_set(rng):
     # Every word of a block carries the same 32 labels, so a block queue read
     # returns the same word whichever word of the block the queue last took.
@@ -576,6 +617,7 @@ SETS = [
     ("port", port_set, 8),
     ("capture", capture_set, 9),
     ("clear", clear_set, 10),
+    ("deadline", deadline_set, 11),
 ]
 
 

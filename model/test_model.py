@@ -20,7 +20,8 @@ from firn_model import (  # noqa: E402
     schedule_entry_packet, schedule_length_packet, schedule_restart_packet)
 
 CASES = os.path.normpath(os.path.join(MODEL, "..", "tests", "cases"))
-SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge", "carry", "boost", "port", "capture", "clear")
+SET_NAMES = ("workload", "profiles", "misfit", "outq_worst", "edge", "carry", "boost", "port", "capture", "clear",
+             "deadline")
 SIZE_LIMIT = 1 << 20
 
 failures = []

@@ -15,7 +15,8 @@ testbench cannot catch them. They are now checked at the SRAM pins by
 ``make sram-pins``, which binds monitors into the SRAM wrappers of a separate
 build and is not part of the sign-off draw. It builds in about 55 s and runs
 the ``bist`` and ``profiles`` tests in 3 s. The third survivor changes no
-output for any input that the vector sets can form.
+output for any input that the interface allows, as its section argues, and
+``make outq-margin`` measures how close its queue writes come to the reads.
 
 None of the five partition survivors can change a port, so no test can catch
 them and the testbench is unchanged. Mutant 12 is equivalent within its SRAM
@@ -106,48 +107,139 @@ which a FIFO holds one and no tail writes, so the change only reorders queue
 writes among engines, and each engine's words keep their order.
 
 A reorder shows at the ports only if a block's last engine word reaches the
-output queue after the result read of its region, which starts 14 to 17 cycles
-after the block's tail starts. The engines of a partition complete at most 16
-words in 32 cycles (a context at most one every eight turns), and the port
-writes one word per cycle. Even the port set, in which every context of a
-partition completes a word in the same turn, leaves only 7 words in the four
-FIFOs when the tail starts. The table gives the smallest number of cycles
-between the write of an engine word and the read of that word, from
-simulations with probes in a debug build that is not in the repository. The
-jittered runs send a set in order at full rate with idle beats before some of
-the blocks: 1 to 4 beats before 5% to 30% of the blocks for ``port.hex``, and
-up to 12 beats before up to half of the blocks for ``port.hex``,
-``boost.hex``, ``workload.hex``, ``clear.hex``, ``carry.hex`` and
-``outq_worst.hex``.
+output queue after the result read of its region. The bound below holds for
+every arbiter that grants in each cycle in which a FIFO holds a word and no
+tail writes, so it covers the RTL, the mutant and an arbiter without boost
+alike. Let the block's tail start in cycle T. The bound rests on three
+premises:
+
+- A step shifts at most 7 bits, so a second word of one context needs 65 more
+  bits, 10 steps, and the words of a context are at least 36 cycles apart.
+- The step of amplitude 127 has one label left and shifts nothing, so the
+  block's last engine word is pushed in cycle T - 5 or earlier (amplitude 126).
+- The result read of word w starts in cycle T + 17 - d + w, where d (0 to 3)
+  is the number of cycles that the block waited for its context's phase.
+
+Take the busy stretch of the write port that ends with the grant of the last
+word in cycle G and starts in cycle S, so that every FIFO was empty in cycle
+S - 1. Every word granted in it was pushed from S - 1 on. If the stretch is
+shorter than 36 cycles, the 12 contexts of the other engines push at most 12
+words in it. The block's own engine can have at most 3 words ahead of the
+last one, pushed in separate cycles before it, because its FIFO keeps order.
+The block's own tail holds the port for at most 3 cycles (words 1 to 3 when
+the last engine word is word 0), and the tail before it ends before T - 22.
+With the last word pushed in cycle p <= T - 5, this gives
+G - S <= 3 + 12 + min(3, p - S + 1), so G <= p + 16 <= T + 11. The write
+enable follows in T + 12 at the latest and the read of word 0 comes in T + 14
+at the earliest. The queue macro returns the old word when a write and a read
+meet at one edge, so a word misses its read only at a margin of 0 cycles or
+less, and the margin is at least 2. Words 1 and 2 are read later and leave the
+tail fewer words to write, so their margin is larger.
+
+A busy stretch of n >= 36 cycles fails the same count. From 36 to 63 cycles
+the tails hold the port for at most 7 of them, and only the contexts of the
+first n - 36 phases can push twice, so the port owes at least n - 7 grants
+while at most 15 + 4 min(4, n - 36) words arrive. From 64 to 71 cycles a third
+tail still leaves n - 11 > 31 grants. Over longer stretches the 16 contexts
+push at most 16 words in every 36 cycles, in which the port grants at least
+28.
+
+By the same counts a FIFO never overflows. Five pushes into one FIFO span at
+least 36 cycles, and a waiting FIFO is granted after at most 3 round-robin
+grants to other FIFOs, 10 boost grants and 8 tail cycles. Each queue address
+is written once per block and the blocks of a region start at least 509
+cycles apart, so a reorder never changes which word a read returns. No input
+that the interface specification allows can make the mutant change a port, so
+no test can catch it, and it stays a survivor of the draw. This is an argument
+and not a formal proof. The probe below checks the three premises in every
+run.
+
+The vector set ``deadline.hex`` comes as close to the bound as the engines
+allow. Every block completes exactly one engine word, at an amplitude that its
+labels choose, and its tail writes the other three. The other 15 contexts of a
+partition push their words in the 40 cycles around the tail start of a block
+whose word enters its FIFO five cycles before that tail starts. The push
+cycles were found with a cycle model of the write arbiter
+(``model/deadline_search.py``), one pattern for the mutant and one for an
+arbiter without boost, and the simulation reproduces the model's margins. In
+the model searches, the bound of 2 was reached only with the 15th block after
+the last block completing its word at amplitude 9 or earlier, and no such
+block was found. Taking the most informative label at each step gives at most
+59 written bits in the 10 steps up to amplitude 9, over every composition
+whose three rarer counts are 1 to 13. With every word at amplitude 10 or
+later, the best push cycles found give a margin of 3 for the mutant and 4
+without boost.
+
+``make outq-margin`` (``tb/outq_margin.sh``) builds one copy of the RTL in
+which ``u_partition1`` has mutant 99 and ``u_partition2`` an arbiter without
+boost, binds ``outq_margin`` from ``tb/outq_margin.sv`` into every partition
+and runs the bench's 12 runs and the deadline set. The probe follows every
+engine word from its push to the read of its block, reports the smallest
+number of cycles between the write enable and the read, and fails on a late
+word or a broken premise. Every run passes in every partition, and the check
+took 59 s, 44 s of it to build::
+
+    outq margin: smallest write to read margin in cycles, bench runs and deadline set
+      u_partition0 RTL: 14, 11
+      u_partition1 mutant 99: 10, 3
+      u_partition2 no boost: 10, 4
+      u_partition3 RTL: 14, 11
+
+The measured premises are a push spacing of at least 68 cycles, a last push at
+least 5 cycles before the tail start (reached) and a read 14 to 17 cycles after
+it. The table gives the smallest margins in cycles. The jittered runs come from
+an earlier debug build with probes that is not in the repository. They sent a
+set in order at full rate with idle beats before some of the blocks: 1 to 4
+beats before 5% to 30% of the blocks for ``port.hex``, and up to 12 beats
+before up to half of the blocks for ``port.hex``, ``boost.hex``,
+``workload.hex``, ``clear.hex``, ``carry.hex`` and ``outq_worst.hex``.
 
 .. list-table::
    :header-rows: 1
 
    * - Arbiter
-     - 12 testbench runs
+     - 12 bench runs
      - 75 jittered runs of ``port.hex``
      - 750 jittered runs of six sets
+     - ``deadline.hex``
+     - Bound
    * - RTL
      - 14
      - 12
      - not run
+     - 11
+     - 2
    * - mutant 99 (``u_partition1``)
      - 10
      - 7
      - 7
+     - 3
+     - 2
    * - no boost at all
      - 10
      - 7
      - not run
+     - 4
+     - 2
 
-Every run passes with the boost removed altogether, so the boost is margin
-for the queue deadline and decides no deadline that the vector sets can reach.
-A miss would need, in one partition, a block whose last engine word completes
-in the final turn behind another word of its engine and leaves three words to
-its tail, at least three words in engine 2's FIFO, engines 1 and 3 busy for
-two rounds, and the earliest read. No vector set has such a block, and one can
-only be made with new vectors from ``model/gen_vectors.py``. This is a
-measurement and not a proof, so the mutant stays a survivor of the draw.
+The boost is therefore margin for the queue deadline. It keeps 11 cycles where
+the mutant keeps 3, and it decides no deadline that a legal input can reach.
+The model search assumes full rate, at which every block of a partition is as
+far along as the interface allows, and it was not run with idle beats.
+
+``make outq-margin-demo`` shows the check and the set failing. It gives
+``u_partition3`` an arbiter without boost that also holds its grants for four
+cycles after every tail write. On the deadline set a word of that partition is
+written one cycle after its read, and both the bench and the probe fail::
+
+    [1765] MISMATCH block 147 (vector 147) word 0: got valid 1 start 1 misfit 0 data bde996d2c4c01b22, expected 1 1 0 597ff44e0f3f22a6
+    OUTQ MARGIN FAIL firn_ddm_tb.dut.u_partition3.u_outq_margin: 176 engine words, 1 late, write to read min -1 cycles, ...
+
+A separate build with the held arbiter in all four partitions, which is not
+kept as a target, passes ``+test=workload`` and ``+test=restart +also=port``
+with a smallest margin of 6 cycles, so of these sets only the deadline set
+sees a loss of four cycles. The deadline set is not among the sign-off
+bench's runs.
 
 Partition proofs
 ----------------

@@ -2,7 +2,7 @@
 
 SCAN_TOP_NETLIST ?=
 
-.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo sram-pins sram-pins-demo
+.PHONY: scan-shift scan-shift-demo reset-check reset-check-demo sram-pins sram-pins-demo outq-margin outq-margin-demo
 
 # Load, capture and unload every chain of both levels
 scan-shift:
@@ -33,3 +33,11 @@ sram-pins:
 # Run the SRAM pin check on RTL copies with the BIST address bit 0 inverted and a reserved table bit stuck at 1
 sram-pins-demo:
 	tb/sram_pins.sh demo
+
+# Measure the output queue margins of the RTL, mutant 99 and an arbiter without boost side by side
+outq-margin:
+	tb/outq_margin.sh
+
+# Run the margin check with one partition's grants held for four cycles after every tail write
+outq-margin-demo:
+	tb/outq_margin.sh demo

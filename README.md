@@ -67,7 +67,7 @@ Slack in ps. Hold at FF has the ECO's 8 ps margin at both levels and nothing mor
 
 Also left open:
 - The slice is about twice the plan's cell count (`runs/first_synthesis.rst`). Area work is not done.
-- Three mutants of the sign-off draw survive at the top (BIST address bit 0, a reserved table bit, the write arbiter's boost) and five at the partition. The first two are caught by `make sram-pins`, which looks at the SRAM pins, but no port shows them. The five at the partition are proved unobservable by `make mutant-proofs` (`formal/mutants`). The write arbiter's boost has an argument but no proof. `runs/mutants.rst` gives each case.
+- Three mutants of the sign-off draw survive at the top (BIST address bit 0, a reserved table bit, the write arbiter's boost) and five at the partition. The first two are caught by `make sram-pins`, which looks at the SRAM pins, but no port shows them. The five at the partition are proved unobservable by `make mutant-proofs` (`formal/mutants`). For the write arbiter's boost there is an argument that no legal input lets it change a port, and `make outq-margin` checks the argument's premises and measures the queue margins on a set built for the tightest deadline (3 cycles left with the mutant, 11 with the RTL), but there is no formal proof. `runs/mutants.rst` gives each case.
 - Slew at the partitions' input pins is checked by nothing. The partition's timing views carry no `max_transition` on their inputs and the top's constraints set no slew limit, so neither `repair_design` nor sign-off's `electrical` check sees these pins. Timed on T13's extraction at SS, 8 of them are over the 320 ps limit of the cells behind them, the worst `u_partition3/cfg_data[13]` at 389.9 ps, into a `BUFx2` inside the partition. The top's `scan_out` ports have no limit either. This was found after the release run. With `set_max_transition 320` on the top, a session on T13's clock-tree database with global-route parasitics reports 60 pins over it, and `repair_design` buffers 77 of the nets and leaves two `bist_addr[6]` pins over. A trial build of the top with that limit fixed every partition pin in its ECO, but left four `scan_out` ports over it, up to 410 ps, which the ECO's driver swap cannot cure. A second trial that also put a `BUFx4` halfway along those nets passed sign-off's `slack` and `electrical` checks (`runs/closure_release.rst`). Neither trial is in the repository. The fix is not built into a release run, and the release is signed off by the sign-off command only as far as its checks see.
 - The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF, and the sign-off command reads the same parasitics at every corner.
 - The partitions' timing views hold one table for early and late delays, so they time hold out of a partition too long. The top's flow constraints derate the partitions' early arcs to 0.83, and the flat timing check stands as the check of the boundary hold, since sign-off reads the views as they are.

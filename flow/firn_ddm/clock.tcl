@@ -78,6 +78,78 @@ foreach net [$block getNets] {
     -buffer_name clksplit_$split -net_name clknet_split_$split
 }
 
+# Split every leaf net whose sinks span more than 60 um at its widest gap,
+# and give the group farther from the leaf buffer a buffer of its own. The
+# tree builder can exceed its cluster diameter: in the release build from
+# commit 35ba171 one core_clk leaf served six schedule flops 45 um west of its
+# buffer and four dealer flops 68 um east of it, and their clock-pin slew at
+# TT reached 68.6 ps against the 60 ps of the specification.
+set span_limit [ord::microns_to_dbu 60]
+set span_split 0
+foreach net [$block getNets] {
+  if {![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} {
+      set driver [list $x $y]
+    } else {
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} {
+    continue
+  }
+
+  # Cut along the wider axis at the largest gap between sinks
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set coords [expr {$axis == 0 ? $xs : $ys}]
+  if {[lindex $coords end] - [lindex $coords 0] <= $span_limit} {
+    continue
+  }
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $coords]} {incr i} {
+    set step [expr {[lindex $coords $i] - [lindex $coords [expr {$i - 1}]]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut [lindex $coords $i]
+    }
+  }
+
+  # Buffer the group with the larger mean distance from the leaf buffer
+  lassign $driver driver_x driver_y
+  set groups {{} {}}
+  set distance {0 0}
+  foreach sink $sinks {
+    lassign $sink x y iterm
+    set side [expr {[lindex $sink $axis] >= $cut}]
+    lset groups $side [concat [lindex $groups $side] [list $sink]]
+    lset distance $side [expr {[lindex $distance $side] + abs($x - $driver_x) + abs($y - $driver_y)}]
+  }
+  set far_side [expr {[lindex $distance 1] / [llength [lindex $groups 1]] > [lindex $distance 0] / [llength [lindex $groups 0]]}]
+  set far {}
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $groups $far_side] {
+    lassign $sink x y iterm
+    lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  incr span_split
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]] [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]]
+  puts "CTS: [llength $far] of [llength $sinks] sinks of [$net getName], [ord::dbu_to_microns $gap] um from the rest, get their own buffer at $location"
+  insert_buffer -net [get_nets [$net getName]] -load_pins $far -buffer_cell $clock_buffer -location $location \
+    -buffer_name clkspan_$span_split -net_name clknet_span_$span_split
+}
+puts "CTS: $span_split leaf nets split"
+
 # Strengthen the driver of every net that reaches two or more partitions. These broadcast nets run
 # 150 um and more, and repair_design leaves them alone on global-route parasitics, even at 20% slew
 # margin. In run T10 extraction put seven of them over the slew limit, and the ECO's own routing took

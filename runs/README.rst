@@ -286,11 +286,44 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 13,071 cells, 1,813 um2
      - ``closure_release.rst``
+   * - R9
+     - 14535bf
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS, clean build, not resumed
+     - +130.2
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 54,407 cells, 8,128 um2, 54.4%
+     - ``release_1_1.rst``
+   * - T14
+     - 35ba171
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R9), FAIL on clock slew at one leaf
+     - +30.5
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,956 cells
+     - ``release_1_1.rst``
+   * - T15
+     - 14535bf
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R9), SIGNOFF PASS, clean build, not resumed; every project check passes
+     - +30.9
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,951 cells, 1,809 um2
+     - ``release_1_1.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` were written from the placed databases of
 runs R6 and T9 by ``make pictures``. ``dematch_partition_final.png``,
 ``firn_ddm_final.png`` and ``firn_ddm_final_small.png`` are written from the
-final databases of runs R8 and T13 by ``make pictures-final``. Both use
+final databases of runs R9 and T15 by ``make pictures-final``. Both use
 ``scripts/layout_picture.py``.
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

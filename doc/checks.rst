@@ -356,7 +356,9 @@ On runs R6 and T9, with the views already written, ``make handoff`` took
 T13 it ran at four threads beside the project checks and passed in 20.9
 minutes, 14.2 for the partition and 6.6 for the top, counted from the log's
 creation to the last readback log. ``make handoff-demo`` on R8's views then
-failed the LEF readback and the func readback, as it must. Most of the time goes to the OpenSTA and OpenROAD sessions, eight a
+failed the LEF readback and the func readback, as it must. On R9 and T15 it ran at four threads beside
+the top's sign-off and passed in 12.3 minutes, from 00:20 to 00:32, and
+``make handoff-demo`` on R9's views failed both readbacks again. Most of the time goes to the OpenSTA and OpenROAD sessions, eight a
 level, which each read the cells and the SPEF at three corners.
 
 .. list-table::
@@ -379,11 +381,11 @@ Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs
 rests on their typical views, so it is an estimate in all of these views.
 
-Results of R8 and T13
+Results of R9 and T15
 ---------------------
 
-The checks ran on the final databases of the partition's run R8 and the
-top's run T13, with the slice flat. The SRAMs have a typical view only, so
+The checks ran on the final databases of the partition's run R9 and the
+top's run T15, with the slice flat. The SRAMs have a typical view only, so
 every figure through them is an estimate. The latest ``clk`` pin of the top
 and of each partition is an SRAM clock pin, so the skew, insertion delay and
 separation figures are estimates too.
@@ -396,19 +398,19 @@ separation figures are estimates too.
      - FF
      - Result
    * - setup WNS, func, capture and bist
-     - +49.5 ps
-     - +187.6 ps
+     - +15.2 ps
+     - +165.2 ps
      - pass
    * - setup WNS, shift
-     - +856.6 ps
-     - +902.5 ps
+     - +884.9 ps
+     - +931.0 ps
      - pass
    * - hold WNS, func, capture and bist
-     - +26.1 ps
-     - +8.0 ps
+     - +23.0 ps
+     - +8.1 ps
      - pass
    * - hold WNS, shift
-     - +28.7 ps
+     - +23.9 ps
      - +8.1 ps
      - pass
    * - skew of ``clk``, each partition, flops and register files
@@ -416,20 +418,20 @@ separation figures are estimates too.
      - 25.9 ps
      - pass
    * - skew of ``clk``, the top's own registers and SRAMs
-     - 66.6 ps
-     - 59.5 ps
+     - 62.0 ps
+     - 45.0 ps
      - pass
    * - skew of ``clk``, the whole slice
-     - 70.2 ps
-     - 59.5 ps
+     - 77.1 ps
+     - 53.3 ps
      - pass
    * - insertion delay of ``clk``, the whole slice
-     - 388.7 to 458.9 ps
-     - 235.1 to 294.5 ps
+     - 387.7 to 464.8 ps
+     - 233.7 to 287.0 ps
      -
    * - smallest separation of adjacent shift groups
-     - 1,829.8 ps (groups 0-1)
-     - 1,885.2 ps (groups 0-1)
+     - 1,833.9 ps (groups 0-1)
+     - 1,898.8 ps (groups 0-1)
      - pass
    * - utilization, partition
      - 54.4%
@@ -440,7 +442,7 @@ separation figures are estimates too.
      -
      - no limit
    * - SLVT share, partition and top
-     - 0.03% (16 cells), 0.05% (6 cells)
+     - 0.03% (16 cells), 0.04% (5 cells)
      -
      - pass
    * - shift IR drop at 1.25 times shift power, partition (VDD / VSS)
@@ -452,20 +454,24 @@ separation figures are estimates too.
      -
      - pass
    * - shift IR drop at 1.25 times shift power, slice (VDD / VSS)
-     - 0.730 / 0.736%
+     - 0.730 / 0.735%
      -
      - pass
 
-The worst hold path at FF in func, capture and bist runs from the top's
-input ``in_sign[8]`` to ``sign[8]_reg``, and in shift it lies inside a
-partition (``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
-``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``). Neither touches
-an SRAM. In run T11 flat timing missed hold at FF by 9.8 ps on the paths from
+The worst hold path at FF in func, capture and bist lies inside a partition
+(``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
+``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``), and in shift it
+lies at the top (``packet_payload[28]_reg`` to
+``u_dealer.item_cfg_data_q[30]_reg``), both at +8.1 ps. Neither touches an
+SRAM. The worst setup path at SS, ``in_label[0]`` to ``label[0]_reg``, reads
++15.2 ps here and +30.9 ps in sign-off, because this check refers the port
+budgets to the mean ``clk`` arrival of the whole flat slice, which lies
+15.7 ps later than the top's own mean. In run T11 flat timing missed hold at FF by 9.8 ps on the paths from
 the partitions' result registers to the top's ``u_merge`` registers, which
 sign-off read as met through the partitions' views. The top's flow now
-derates the partitions' early arcs (``runs/closure_54.rst``), and in T13 the
-worst of those paths has +9.6 ps at FF (``u_partition1/res_data[40]_reg`` to
-``u_merge.res_data_q[104]_reg``).
+derates the partitions' early arcs (``runs/closure_54.rst``), and in T15 the
+worst of those paths has +10.5 ps at FF (``u_partition0/res_data[28]_reg`` to
+``u_merge.res_data_q[28]_reg``).
 
 The same run passed the scan shift simulation of both final netlists (106
 chains, 37,998 flops, no flop wrong), the reset check (1,313 edges in the
@@ -486,7 +492,8 @@ Limitations
 - The flat sessions take the port budgets' reference register near the mean
   latency of every register of the slice, the partitions' included. The
   sign-off of the top sees the partitions as timing views, so its reference
-  register and thus its port budgets can differ by a few picoseconds.
+  register and thus its port budgets can differ, by 15.7 ps in T15, where
+  the flat check is the stricter of the two.
 - The slice drop adds the top's worst node and the partition's worst node,
   which need not lie at one place, so it overstates the drop.
 - The four partitions are taken to draw the same shift power, from the

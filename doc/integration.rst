@@ -266,13 +266,15 @@ flat, one corner a session, as ``scripts/checks/flat_sta.tcl`` does. The
 Liberty models are for implementation, and they time every path between the
 pins with that corner's latency.
 
-The Liberty models carry no ``max_transition`` on their input pins, and the
-constraints of release 1.0 set no slew limit, so a tool that reads them does
-not check slew at those pins. Set ``set_max_transition 320`` (ps) on your
-design, which is the limit of the cells behind every input. In T13 eight
-partition input pins are over it after extraction at SS, the worst
-``u_partition3/cfg_data[13]`` at 389.9 ps, timed with the partitions'
-views on T13's extraction.
+The Liberty models carry no ``max_transition`` on their input pins, so a
+tool that reads them does not check slew at those pins unless your
+constraints set a limit. Set ``set_max_transition 320`` (ps) on your design,
+which is the limit of the cells behind every input, as the slice's own
+constraints do since release 1.1 (``firn_ddm.common.sdc``). In T15 no
+partition input pin and no port of the slice is over it; the worst pin is
+``scan_out[0]`` at 305.2 ps at SS (sign-off ``electrical``). The ``scan_out``
+ports are driven across the spine, so keep your load on them small: the
+figure is at the constraints' port load.
 
 The SRAMs have typical views only, which every corner reads with a 10%
 derate. Every timing figure of a path that touches an SRAM, in the Liberty
@@ -284,10 +286,10 @@ Figures
 
 Sign-off figures are from ``build/signoff/LEVEL/report.json``, and the flat
 figures from ``scripts/checks/clock_skew.py`` and ``flat_timing.py`` on the
-sessions in ``build/checks/flat/firn_ddm`` (T13 with R8 flat). The latest
-``clk`` pin at both corners is the clock pin of ``u_sign_delay.u_sign1.u_macro``,
-whose load comes from the SRAM's typical view, so the insertion delay and the
-skew are estimates.
+sessions in ``build/checks/flat/firn_ddm`` (T15 with R9 flat). The latest
+``clk`` pin at both corners is the read clock pin of
+``u_partition3/u_blockq.u_macro``, whose load comes from the SRAM's typical
+view, so the insertion delay and the skew are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -298,70 +300,71 @@ skew are estimates.
      - Source
    * - Outline
      - 320.976 x 278.100 um, 89,263.4 um2, aspect 1.15, core margin 1.08 um
-     - T13
+     - T15
      - sign-off placement
    * - Partition outline
      - 146.232 x 114.480 um, R0 in the north row and MX in the south row
-     - R8, T13
+     - R9, T15
      - sign-off placement, ``6_final.def``
    * - Placed cells
-     - 13,071 at the top and 54,407 in each partition
-     - T13, R8
+     - 12,951 at the top and 54,407 in each partition
+     - T15, R9
      - sign-off placement
    * - Signal pins
      - 338
-     - T13
+     - T15
      - ``build/firn_ddm/6_final.def``
    * - Supply straps on M9
      - 59 of VDD, 59 of VSS
-     - T13
+     - T15
      - ``build/firn_ddm/6_final.def``
    * - Bumps and feed points
      - 42 bumps, 21 of each net, with 69 VDD and 69 VSS feed points
-     - T13
+     - T15
      - ``signoff/firn_ddm.toml``
    * - Supply current, functional workload and 1.25 times it
      - 340 and 426 mA (214.46 mW at 0.63 V), estimate
-     - T13 with R8
+     - T15 with R9
      - sign-off power, ``power.rst``
    * - Slice static drop at 1.25 times functional power (VDD / VSS)
      - 2.31 / 2.38%, limit 3%, estimate
-     - T13 with R8
+     - T15 with R9
      - ``power.rst``
    * - ``clk`` insertion delay, pin to flops and SRAM clock pins
-     - 388.7 to 458.9 ps at SS, 235.1 to 294.5 ps at FF, estimate
-     - T13 with R8
+     - 387.7 to 464.8 ps at SS, 233.7 to 287.0 ps at FF, estimate
+     - T15 with R9
      - ``clock_skew.py``
    * - ``clk`` mean arrival at the port registers
-     - 411.0 ps at SS, 309.6 ps at TT, 251.9 ps at FF
-     - T13
+     - 403.5 ps at SS, 303.7 ps at TT, 246.6 ps at FF
+     - T15
      - sign-off clocks
    * - Port registers' spread from the mean, limit 50 ps
-     - 25.4 ps at SS, 23.7 ps at TT, 23.8 ps at FF
-     - T13
+     - 13.7 ps at SS, 13.4 ps at TT, 14.5 ps at FF
+     - T15
      - sign-off clocks
    * - Slice skew of ``clk``, limit 100 ps
-     - 70.2 ps at SS, 59.5 ps at FF, estimate
-     - T13 with R8
+     - 77.1 ps at SS, 53.3 ps at FF, estimate
+     - T15 with R9
      - ``clock_skew.py``
    * - ``test_clk`` mean arrival at the ring
-     - 118.0 ps at SS, 86.1 ps at TT, 68.6 ps at FF
-     - T13
+     - 99.1 ps at SS, 73.6 ps at TT, 59.4 ps at FF
+     - T15
      - sign-off clocks
    * - Worst setup, func and capture at SS
-     - +49.7 ps, ``in_label[0]`` to ``label[0]_reg``
-     - T13
+     - +30.9 ps, ``in_label[0]`` to ``label[0]_reg``
+     - T15
      - sign-off slack
    * - Worst hold, every mode at FF
-     - +8.2 ps, ``u_merge.res_data_q[110]_reg`` to
-       ``u_merge.res_data_q[108]_reg``
-     - T13
+     - +8.1 ps, ``packet_payload[28]_reg`` to
+       ``u_dealer.item_cfg_data_q[30]_reg``
+     - T15
      - sign-off slack
    * - Worst hold, func, capture and bist at FF, flat
-     - +8.0 ps, ``in_sign[8]`` to ``sign[8]_reg``
-     - T13 with R8
+     - +8.1 ps, ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
+       ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``
+     - T15 with R9
      - ``flat_timing.py``
 
-The pin table is taken from T13's ``6_final.def``, which agrees pin for pin
-with T13's abstract (``build/firn_ddm/firn_ddm.lef``). No pin has moved
-since T11.
+The pin table agrees with T15's ``6_final.def``, group by group, and T15's
+abstract (``build/firn_ddm/firn_ddm.lef``) is written from the same
+database. No pin has moved since T11.

@@ -83,16 +83,16 @@ has its own scale. At the top the partitions' inside is not solved, so their
 drop is in the partition's maps.
 
 .. image:: drop_firn_ddm_func.png
-   :alt: Functional static drop of the top, run T13
+   :alt: Functional static drop of the top, run T15
 
 .. image:: drop_firn_ddm_shift.png
-   :alt: Shift-mode static drop of the top, run T13
+   :alt: Shift-mode static drop of the top, run T15
 
 .. image:: drop_dematch_partition_func.png
-   :alt: Functional static drop of the partition, run R8
+   :alt: Functional static drop of the partition, run R9
 
 .. image:: drop_dematch_partition_shift.png
-   :alt: Shift-mode static drop of the partition, run R8
+   :alt: Shift-mode static drop of the partition, run R9
 
 Figures
 -------
@@ -111,62 +111,62 @@ logs beside it (``power/``, ``ir/``). The script's come from
    * - Partition power, functional
      - 49.66 mW: 27.12 mW in cells, 22.54 mW in the three register files
        (16.54 mW from their view and 3 x 2 mW), estimate
-     - R8
+     - R9
      - sign-off power
    * - Top power, functional
      - 214.46 mW: 198.66 mW in the four partitions, 6.12 mW in the top's
        cells, 9.68 mW in the two sign SRAMs (5.68 mW from their view and
        2 x 2 mW), estimate
-     - T13 with R8
+     - T15 with R9
      - sign-off power
    * - Partition power, shift
      - 11.46 mW: 5.46 mW in cells, 6.00 mW in SRAMs, estimate
-     - R8
+     - R9
      - ``shift_ir.py``
    * - Top power, shift
      - 51.16 mW: 45.84 mW in the partitions, 1.32 mW in the top's cells,
        4.00 mW in SRAMs, estimate
-     - T13 with R8
+     - T15 with R9
      - ``shift_ir.py``
    * - Power for the limit, 1.25 x the larger (functional)
      - 268.07 mW for the slice, estimate
-     - T13 with R8
+     - T15 with R9
      - from sign-off power
    * - Partition drop, functional, at workload power (VDD / VSS)
      - 0.333 / 0.336% (2.10 / 2.11 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R8
+     - R9
      - sign-off ir
    * - Top drop, functional, at workload power (VDD / VSS)
-     - 1.518 / 1.568% (9.57 / 9.88 mV) at ``u_sign_delay.u_sign0.u_macro``
+     - 1.517 / 1.567% (9.56 / 9.87 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T13
+     - T15
      - sign-off ir
    * - Slice drop, functional, at 1.25 x workload power (VDD / VSS)
      - 2.31 / 2.38%, limit 3%, estimate
-     - T13 with R8
+     - T15 with R9
      - from sign-off ir, (partition + top) x 1.25
    * - Partition drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.140 / 0.142% (0.88 / 0.89 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R8
+     - R9
      - ``shift_ir.py``
    * - Top drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.590 / 0.594% (3.72 / 3.74 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T13
+     - T15
      - ``shift_ir.py``
    * - Slice drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.730 / 0.736%, limit 3%, estimate
-     - T13 with R8
+     - 0.730 / 0.735%, limit 3%, estimate
+     - T15 with R9
      - ``shift_ir.py``
    * - Drop maps, functional
      - ``drop_firn_ddm_func.png``, ``drop_dematch_partition_func.png``
-     - T13, R8
+     - T15, R9
      - ``drop_map.py`` on sign-off's node voltages
    * - Drop maps, shift
      - ``drop_firn_ddm_shift.png``, ``drop_dematch_partition_shift.png``
-     - T13, R8
+     - T15, R9
      - ``drop_map.py`` on the script's node voltages
 
 The feed points are those of a 50 um bump grid centred on the top's outline,

@@ -184,9 +184,9 @@ A low ``rst_n`` stops a run and leaves the SRAM contents undefined.
 Figures
 -------
 
-Timing figures at the top (T13) are sign-off's, which times the partitions
+Timing figures at the top (T15) are sign-off's, which times the partitions
 through their Liberty views, unless the source is ``flat_timing.py`` or
-``group_separation.py``. Those two time T13 with the R8 partitions flat, one
+``group_separation.py``. Those two time T15 with the R9 partitions flat, one
 corner a session (``build/checks/flat/firn_ddm``). Paths that touch an SRAM
 rest on typical-only SRAM views and are estimates. None of the worst paths
 below touches one. The latest clock pin of every group, however, is an SRAM
@@ -202,93 +202,97 @@ latencies and the separations are marked as estimates.
      - Source
    * - Top chains
      - 10 chains of 218 or 219 flops, 2,186 flops
-     - T13
+     - T15
      - ``build/firn_ddm/scan_chains.txt``
    * - Partition chains
      - 23 chains of 373 flops and one of 374, 8,953 flops
-     - R8
+     - R9
      - ``build/dematch_partition/scan_chains.txt``
    * - Slice chains and shift pulses per load
      - 106 chains, 37,998 flops, 374 pulses (3.74 us at 100 MHz)
-     - T13, R8
+     - T15, R9
      - ``build/scan/firn_ddm/run.log``
    * - Scan shift simulation, final netlists
      - pass, 0 flops wrong after load, capture and unload
-     - T13, R8
+     - T15, R9
      - ``build/scan/firn_ddm/run.log``, ``build/scan/dematch_partition/run.log``
    * - Shift latency from the phase's edge, group 0 (SS / FF)
-     - 497.1 to 651.5 / 281.9 to 390.3 ps, 2,190 clock pins, estimate
-     - T13, R8
+     - 483.3 to 628.8 / 276.3 to 367.2 ps, 2,190 clock pins, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Shift latency, group 1 (SS / FF)
-     - 481.3 to 605.4 / 275.5 to 347.1 ps, 8,959 clock pins, estimate
-     - T13, R8
+     - 462.6 to 584.6 / 266.0 to 336.6 ps, 8,959 clock pins, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Shift latency, group 2 (SS / FF)
-     - 492.4 to 617.1 / 284.0 to 356.0 ps, estimate
-     - T13, R8
+     - 479.9 to 603.5 / 280.4 to 352.2 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Shift latency, group 3 (SS / FF)
-     - 469.3 to 591.6 / 270.4 to 341.0 ps, estimate
-     - T13, R8
+     - 457.2 to 578.0 / 263.1 to 332.7 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Shift latency, group 4 (SS / FF)
-     - 478.1 to 601.1 / 277.6 to 348.8 ps, estimate
-     - T13, R8
+     - 485.2 to 608.6 / 285.7 to 357.6 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Separation of groups 0-1 (SS / FF), at least 1,600 ps
-     - 1,829.8 / 1,885.2 ps, estimate
-     - T13, R8
+     - 1,833.9 / 1,898.8 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Separation of groups 1-2 (SS / FF)
-     - 1,887.0 / 1,936.9 ps, estimate
-     - T13, R8
+     - 1,895.3 / 1,943.9 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Separation of groups 2-3 (SS / FF)
-     - 1,852.2 / 1,914.5 ps, estimate
-     - T13, R8
+     - 1,853.7 / 1,910.9 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Separation of groups 3-4 (SS / FF)
-     - 1,886.5 / 1,936.5 ps, estimate
-     - T13, R8
+     - 1,907.2 / 1,952.9 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Separation of groups 4-0, next rotation (SS / FF)
-     - 1,896.0 / 1,933.1 ps, estimate
-     - T13, R8
+     - 1,874.7 / 1,918.7 ps, estimate
+     - T15, R9
      - ``group_separation.py``
    * - Shift setup, worst at SS
-     - +856.6 ps at the top, on ``bist_start`` to
+     - +884.9 ps at the top, on ``bist_start`` to
        ``u_bist.u_start_sync.meta_q_reg``, and +5,253.8 ps in the partition,
        on ``scan_in[0]`` to ``g_engine[0].u_engine.label_next[1][18]_reg``
-     - T13, R8
+     - T15, R9
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst
-     - +8.2 ps at FF at the top, on ``u_merge.res_data_q[110]_reg`` to
-       ``u_merge.res_data_q[108]_reg``, and +8.1 ps at FF in the partition,
+     - +8.1 ps at FF at the top, on ``packet_payload[28]_reg`` to
+       ``u_dealer.item_cfg_data_q[30]_reg``, and +8.1 ps at FF in the partition,
        on ``g_engine[2].u_engine.s1_lead[1]_reg`` to
        ``g_engine[2].u_engine.lead_position[1]_reg``
-     - T13, R8
+     - T15, R9
      - ``build/signoff/LEVEL/report.json``
    * - Shift hold, worst, flat
      - +8.1 ps at FF, on ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg``
        to ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``
-     - T13, R8
+     - T15, R9
      - ``flat_timing.py``
    * - Capture setup at SS / hold at FF
-     - +49.7 / +8.2 ps at the top, +130.2 / +8.1 ps in the partition
-     - T13, R8
+     - +30.9 / +8.1 ps at the top, +130.2 / +8.1 ps in the partition
+     - T15, R9
      - ``build/signoff/LEVEL/report.json``
    * - Capture setup at SS / hold at FF, flat
-     - +49.5 / +8.0 ps, on ``in_label[0]`` to ``label[0]_reg`` and
-       ``in_sign[8]`` to ``sign[8]_reg``. The worst path from a partition's
-       result registers to ``u_merge`` has +9.6 ps at FF
-     - T13, R8
+     - +15.2 / +8.1 ps, on ``in_label[0]`` to ``label[0]_reg`` and
+       ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
+       ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``. The worst
+       path from a partition's result registers to ``u_merge`` has +10.5 ps
+       at FF. The flat setup figure is lower than sign-off's because the
+       flat check refers the port budget to the mean arrival of the whole
+       slice (``runs/release_1_1.rst``)
+     - T15, R9
      - ``flat_timing.py``
    * - BIST run, gate simulation of the final netlist
      - ``bist_done`` 5,143 cycles after the ``bist_start`` edge, ``bist_fail``
        0, and 1 with a fault in ``u_partition2.u_outq.u_macro`` or
        ``u_sign_delay.u_sign1.u_macro``
-     - T13
+     - T15
      - ``build/signoff/firn_ddm/gatesim``
 
 To refresh the table, run ``make scan-shift`` and ``make checks-timing

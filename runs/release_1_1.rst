@@ -355,6 +355,23 @@ latest is the block queue SRAM of ``u_partition3``, whose insertion starts
 36.2 ps later than ``u_partition0``'s. The spread of the partitions'
 insertion delays comes from the top's tree, and was not reduced.
 
+At the release commit
+---------------------
+
+The commits after 14535bf change documents and records only. ``make -j2
+signoff`` at commit 1367b09, in the same clone and build folder, reran no
+flow stage and neither sign-off, because no stamp's inputs had changed:
+
+.. code-block:: text
+
+   sign-off dematch_partition: exit 0
+   sign-off firn_ddm: exit 0
+   scan shift: model is up to date
+
+It ran the own checks again in 5 minutes (01:05 to 01:10), and each passed
+with the same figures. ``signoff lock`` from the working folder passed
+(``0 of 2 locked files are missing or changed``).
+
 What was not run
 ----------------
 

@@ -83,11 +83,14 @@ foreach net [$block getNets] {
 # tree builder can exceed its cluster diameter: in the release build from
 # commit 35ba171 one core_clk leaf served six schedule flops 45 um west of its
 # buffer and four dealer flops 68 um east of it, and their clock-pin slew at
-# TT reached 68.6 ps against the 60 ps of the specification.
+# TT reached 68.6 ps against the 60 ps of the specification. The test_clk
+# split above makes such nets too: in run T15 its buffer at y 74 um served the
+# run synchronizer at y 2.7 um and two ring flops at y 109 um, and a trial
+# build of the same flow without the broadcast rule below read 60.0 ps there.
 set span_limit [ord::microns_to_dbu 60]
 set span_split 0
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_* [$net getName]]} {
+  if {![string match clknet_leaf_* [$net getName]] && ![string match clknet_split_* [$net getName]]} {
     continue
   }
   set driver ""

@@ -160,6 +160,8 @@ The script then places its own buffers:
 
 After the tree is built, any sink of a `test_clk` leaf more than 40 um from its buffer moves to a new `BUFx12f` at the far sinks' center. The ring's input synchronizers start by the test pins at the south edge and end at the ring in the spine, and one leaf across that span reached 109 ps of clock-pin slew at TT.
 
+Then every `core_clk` leaf net and every net of the `test_clk` split whose sinks span more than 60 um along the wider axis is cut at the largest gap between its sinks, and the group farther from the driver gets a `BUFx12f` at its center. One `core_clk` leaf of the build T14 served flops 45 um west and 68 um east of its buffer and read 68.6 ps at TT. The `test_clk` split of T15 left the run synchronizer at the south edge on one net with two ring flops 107 um away, at 51.3 ps in T15 and 60.0 ps in the trial T16. Release 1.1 was built with the rule for `core_clk` leaves only.
+
 The balance runs once the tree buffers are legal. The stage routes globally (about 10 s at the top), times `clk` at SS and FF on the global-route parasitics, and adds a buffer only while the spread from the earliest to the latest clock pin of the slice falls at the worse corner, or holds there and falls at the other. Each partition's pins count with the partition's own latency from `build/dematch_partition/reports/view_latency_{SS,FF}.txt`, which the abstract stage reports in the session that writes the views, with no driver on the clock port. The final stage's latency report counts a `BUFx2` driver on that port and read 30 ps high at SS in run T9. On T9's databases, the shift that the balance wants differed between global-route and extracted arrivals by 0.8 ps at SS and 2.1 ps at FF, although global routing reads every clock stage about 10% slow. The placement estimate, which the balance used up to T9, had been 77 ps off on T6. `scripts/clock_arrivals.tcl` prints the arrivals for such a comparison.
 
 The top's flow SDC leaves hold from `scan_en` and `test_mode` unchecked. Timed from the `clk` edge against the tree, the check asked for 3,582 hold buffers on the scan enable tree and stopped the stage (RSZ-0060).

@@ -319,6 +319,28 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 12,951 cells, 1,809 um2
      - ``release_1_1.rst``
+   * - T16
+     - cca26b6, broadcast rule left out (trial, not committed)
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R9), FAIL on clock slew at the run synchronizer
+     - +33.5
+     - 0
+     - +8.2 ps (FF)
+     - 0
+     - 0
+     - 12,916 cells, 1,798 um2
+     - ``release_1_1.rst``
+   * - T17
+     - cca26b6 with the clock stage of the next commit
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R9), SIGNOFF PASS, from T15's placement
+     - +32.0
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,975 cells, 1,812 um2
+     - ``release_1_1.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` were written from the placed databases of

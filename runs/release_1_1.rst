@@ -372,6 +372,83 @@ It ran the own checks again in 5 minutes (01:05 to 01:10), and each passed
 with the same figures. ``signoff lock`` from the working folder passed
 (``0 of 2 locked files are missing or changed``).
 
+Trials after the release run
+----------------------------
+
+Two trials of the top were built after the release run, each from a copy of
+its build folder at the clock stage, with the partition's R9 views. They are
+not release runs.
+
+T16 left out the clock stage's rule that strengthens the drivers of nets
+into two or more partitions (121 drivers in T15), at 4 threads, to see
+whether the 320 ps limit makes the rule unneeded. Sign-off's ``slack`` and
+``electrical`` checks passed, with +33.5 ps of setup at SS, +8.2 ps of hold
+at FF and the worst slew 317.4 ps at ``bist_fail`` (SS), but ``clocks``
+failed on one pin:
+
+.. code-block:: text
+
+   fail slew/func/TT: 60.025 ps (at most 60), u_test_clocking.u_shift_ring.u_run_sync.meta_q_reg/CLK; 1 of 2197 pins over
+
+That pin is the worst clock pin of T15 too, at 51.3 ps. The clock stage's
+``test_clk`` split gives the far sinks of a ``test_clk`` leaf one buffer at
+their centroid, and in both builds the far sinks were the run synchronizer
+at y 2.7 um, by the test pins, and two ring flops at y 109 um, so the
+buffer at y 74 um drove a net 107 um long. The leaf split of commit 14535bf
+looks only at ``clknet_leaf_*`` nets and did not see it.
+
+T17 applies the leaf split to the ``test_clk`` split's nets as well
+(``flow/firn_ddm/clock.tcl``), with the broadcast rule kept, at 8 threads.
+The clock stage logged:
+
+.. code-block:: text
+
+   CTS: 1 of 3 sinks of clknet_split_13347, 105.84 um from the rest, get their own buffer at 159.721 2.835
+   CTS: 4 of 10 sinks of clknet_leaf_208_core_clk, 109.188 um from the rest, get their own buffer at 195.352 128.859
+   CTS: 2 leaf nets split
+
+and sign-off passed (``SIGNOFF PASS firn_ddm: 28 passed``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Sign-off
+     - Setup SS
+     - Hold FF
+     - Clock-pin slew at TT
+     - Worst slew, limit 320 ps
+     - Top skew (sign-off)
+   * - T15
+     - PASS
+     - +30.9 ps
+     - +8.1 ps
+     - 51.3 ps, ``u_run_sync.meta_q_reg``
+     - 305.2 ps, ``scan_out[0]``
+     - 62.0 ps
+   * - T16, no broadcast rule
+     - FAIL on ``clocks``
+     - +33.5 ps
+     - +8.2 ps
+     - 60.0 ps, ``u_run_sync.meta_q_reg``
+     - 317.4 ps, ``bist_fail``
+     - 61.9 ps
+   * - T17, split nets of ``test_clk`` too
+     - PASS
+     - +32.0 ps
+     - +8.1 ps
+     - 45.6 ps, ``u_schedule.entry_q[28][1]_reg``
+     - 319.7 ps, ``scan_out[25]``
+     - 75.1 ps
+
+T17's worst port slew is 0.3 ps inside the limit. The ECO repairs slew up to
+the limit and keeps no margin, so the ports' slew can land anywhere below
+320 ps from one build to the next. T16 suggests that the broadcast rule is
+no longer needed, but its only failure hides whether a build without the
+rule would pass in full, and no such build with the T17 change was made.
+The change of T17 is committed after release 1.1 and has not been built in a
+clean ``make signoff``.
+
 What was not run
 ----------------
 

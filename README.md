@@ -8,7 +8,7 @@ Both levels are signed off. One `make -j2 signoff` from an empty build folder in
 
 ## Release 1.1
 
-This commit is release 1.1, tagged `v1.1`. Its figures come from the run above, described in `runs/release_1_1.rst`. The commits after 14535bf change only documents and records, and none of these is an input of a flow stage or of a sign-off, so `make signoff` at the release commit rebuilds nothing from that run.
+Release 1.1 is commit cca26b6, tagged `v1.1`. Its figures come from the run above, described in `runs/release_1_1.rst`. The commits from 14535bf to the tag change only documents and records, and none of these is an input of a flow stage or of a sign-off, so `make signoff` at the release commit rebuilds nothing from that run.
 
 Against release 1.0 (tag `v1.0`, runs R8 and T13), release 1.1 closes the electrical miss that 1.0 left open: the top's constraints now set a slew limit of 320 ps, so the flow's repairs and sign-off's `electrical` check judge the partitions' input pins and the `scan_out` ports, and the ECO repairs slew on long nets with a buffer halfway along them. The first clean build with that change (T14) failed sign-off on clock slew at one leaf of the top's tree, and the clock stage now splits leaves whose sinks lie far apart. The partition's sign-off figures are the same as in 1.0.
 
@@ -20,6 +20,10 @@ The release contains:
 - the integration, test and power notes in `doc/`.
 
 What stays open is listed under Open below. None of it fails a sign-off check.
+
+## After release 1.1
+
+Release 1.1 is the tag `v1.1`. One flow change has landed after it and is not in a clean `make signoff` run: the clock stage's split of wide leaf nets now also covers the nets that its `test_clk` split makes (`flow/firn_ddm/clock.tcl`). In T15 such a net drove the run synchronizer of the shift ring 71 um from its buffer, at 51.3 ps of clock-pin slew against 60 ps, and a trial without the broadcast rule (T16) read 60.0 ps there and failed sign-off's `clocks`. A trial of the top with the change, from T15's placement (T17), passed sign-off with 45.6 ps (`runs/release_1_1.rst`). The targets below are those of the release run, not of the current commit.
 
 ## Targets
 
@@ -74,10 +78,11 @@ Also left open:
 - Three mutants of the sign-off draw survive at the top (BIST address bit 0, a reserved table bit, the write arbiter's boost) and five at the partition. The first two are caught by `make sram-pins`, which looks at the SRAM pins, but no port shows them. The five at the partition are proved unobservable by `make mutant-proofs` (`formal/mutants`). For the write arbiter's boost there is an argument that no legal input lets it change a port, and `make outq-margin` checks the argument's premises and measures the queue margins on a set built for the tightest deadline (3 cycles left with the mutant, 11 with the RTL), but there is no formal proof. `runs/mutants.rst` gives each case.
 - The kit's extraction rules hold one RC corner, so one SPEF serves SS, TT and FF, and the sign-off command reads the same parasitics at every corner.
 - The partitions' timing views hold one table for early and late delays, so they time hold out of a partition too long. The top's flow constraints derate the partitions' early arcs to 0.83, and the flat timing check stands as the check of the boundary hold, since sign-off reads the views as they are.
-- The top's clock stage strengthens the drivers of nets into two or more partitions by rule (`flow/firn_ddm/clock.tcl`), because `repair_design` left those nets alone. The likely cause was the missing slew limit at the partitions' input pins: with the limit of release 1.1 the repair reports 356 slew violations at the top's global placement. The rule was kept, because no build without it was run.
-- The flow has no clock-slew check of its own. T14's clock-slew miss at one leaf was found only by sign-off, and the clock stage's split of leaves wider than 60 um is a rule drawn from that one net (`runs/release_1_1.rst`).
+- The top's clock stage strengthens the drivers of nets into two or more partitions by rule (`flow/firn_ddm/clock.tcl`), because `repair_design` left those nets alone. The likely cause was the missing slew limit at the partitions' input pins: with the limit of release 1.1 the repair reports 356 slew violations at the top's global placement. The rule was kept. T16, a trial built without it, passed sign-off's `slack` and `electrical` checks and failed only on the clock slew that T17's change addresses, so the rule may no longer be needed, but no build without the rule and with that change was made.
+- The flow has no clock-slew check of its own. T14's clock-slew miss at one leaf and T16's at the run synchronizer were found only by sign-off, and the clock stage's split of nets wider than 60 um is a rule drawn from those two nets (`runs/release_1_1.rst`).
 - The slice skew in `clk` is 77.1 ps at SS against 100 ps, from the earliest pin in `u_partition0` to the block queue SRAM of `u_partition3`, whose tree starts 36 ps later than `u_partition0`'s. The spread of the partitions' insertion delays comes from the top's tree and was not reduced.
 - The top's worst setup path at SS carries about 30 ps more hold padding than it needs (Margins by corner). The flow's hold repair was left as it is.
+- The ECO repairs slew up to the 320 ps limit and keeps no margin, so the slew at the `scan_out` ports lands anywhere below it: 305.2 ps in T15, 319.7 ps in the trial T17.
 - The sign-off command's lock comparison is N/A in a clone outside the project's working folder, so the release run did not compare the limits. `signoff lock`, run from the working folder on the same files, passes.
 - Every timing figure that crosses an SRAM, and every power and IR figure, rests on typical-only SRAM views and is an estimate.
 

@@ -4,7 +4,7 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Routed top level: four partitions around the spine, the sign SRAMs in orange](runs/firn_ddm_final_small.png)
 
-Both levels are signed off. One `make -j2 signoff` from an empty build folder in a fresh clone of commit 14535bf took both levels to GDS and gave SIGNOFF PASS for `dematch_partition` (run R9) and for `firn_ddm` (run T15), and every project check passed on the same layouts. Nothing was resumed. `signoff/pending` is empty. The partition stands at 54.4% utilization on 16,741 um2 and the top on 89,263 um2, both within their outline goals.
+Both levels are signed off in release 1.1. One `make -j2 signoff` from an empty build folder in a fresh clone of commit 14535bf took both levels to GDS and gave SIGNOFF PASS for `dematch_partition` (run R9) and for `firn_ddm` (run T15), and every project check passed on the same layouts. Nothing was resumed. `signoff/pending` is empty. The partition stands at 54.4% utilization on 16,741 um2 and the top on 89,263 um2, both within their outline goals.
 
 ## Release 1.1
 
@@ -23,7 +23,7 @@ What stays open is listed under Open below. None of it fails a sign-off check.
 
 ## After release 1.1
 
-Release 1.1 is the tag `v1.1`. One flow change has landed after it and is not in a clean `make signoff` run: the clock stage's split of wide leaf nets now also covers the nets that its `test_clk` split makes (`flow/firn_ddm/clock.tcl`). In T15 such a net drove the run synchronizer of the shift ring 71 um from its buffer, at 51.3 ps of clock-pin slew against 60 ps, and a trial without the broadcast rule (T16) read 60.0 ps there and failed sign-off's `clocks`. A trial of the top with the change, from T15's placement (T17), passed sign-off with 45.6 ps (`runs/release_1_1.rst`). The targets below are those of the release run, not of the current commit.
+One flow change has landed after it and is not in a clean `make signoff` run: the clock stage's split of wide leaf nets now also covers the nets that its `test_clk` split makes (`flow/firn_ddm/clock.tcl`). In T15 such a net drove the run synchronizer of the shift ring 71 um from its buffer, at 51.3 ps of clock-pin slew against 60 ps, and a trial without the broadcast rule (T16) read 60.0 ps there and failed sign-off's `clocks`. A trial of the top with the change, from T15's placement (T17), passed sign-off with 45.6 ps (`runs/release_1_1.rst`). The targets below are those of the release run, not of the current commit.
 
 ## Targets
 

@@ -6,7 +6,7 @@ kit = "asap7"
 # Ceiling: twice the partition's own estimate of 24,000 cells
 cells = 48000
 
-# Partition share of the slice's static drop at workload power
+# Partition share of the slice's static drop at full-load power
 [limits]
 ir_drop_pct = 0.4
 
@@ -15,9 +15,12 @@ ir_drop_pct = 0.4
 top_layer = "M6"
 top_supply_layer = "M6"
 
-# SRAM power estimate, every access cycle counted
+# Power at full load, over the bench's full-rate window, with the SRAM
+# power estimate of every access cycle counted
 [power]
 corner = "SS"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_32x46 = 2.0
 macro_mw.fakeregfile_64x64 = 2.0

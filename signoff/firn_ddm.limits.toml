@@ -6,7 +6,7 @@ kit = "asap7"
 # Ceiling: twice the top level's own estimate of 16,000 cells
 cells = 32000
 
-# Top share of the slice's static drop at workload power
+# Top share of the slice's static drop at full-load power
 [limits]
 ir_drop_pct = 2.0
 
@@ -15,9 +15,12 @@ ir_drop_pct = 2.0
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# SRAM power estimate, every access cycle counted
+# Power at full load, over the bench's full-rate window, with the SRAM
+# power estimate of every access cycle counted
 [power]
 corner = "SS"
+from_ns = "busy_from_ns"
+to_ns = "busy_to_ns"
 macro_mw.fakeram_256x64 = 2.0
 
 # Core clock

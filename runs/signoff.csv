@@ -11,7 +11,7 @@ dematch_partition,excepted_endpoints,0
 dematch_partition,exceptions,2
 dematch_partition,hold_slack_ns,0.008088
 dematch_partition,period_ns,1
-dematch_partition,power_mw,49.6639
+dematch_partition,power_mw,51.0959
 dematch_partition,setup_slack_ns,0.130254
 dematch_partition,synth_cells,52783
 dematch_partition,timed_endpoints,72892
@@ -21,16 +21,16 @@ firn_ddm,bench_busy_from_ns,701.5
 firn_ddm,bench_busy_to_ns,2063.5
 firn_ddm,bench_cycles,2694
 firn_ddm,bench_latency_cycles,550
-firn_ddm,cell_area_um2,1809.42
+firn_ddm,cell_area_um2,1811.84
 firn_ddm,core_area_um2,87974.1
 firn_ddm,die_area_um2,89263.4
 firn_ddm,excepted_endpoints,32
 firn_ddm,exceptions,6
-firn_ddm,hold_slack_ns,0.008091
+firn_ddm,hold_slack_ns,0.008148
 firn_ddm,max_delays_ns,3
 firn_ddm,period_ns,1
-firn_ddm,power_mw,214.457
-firn_ddm,setup_slack_ns,0.030924
+firn_ddm,power_mw,220.563
+firn_ddm,setup_slack_ns,0.032048
 firn_ddm,synth_cells,10476
 firn_ddm,timed_endpoints,21416
-firn_ddm,wire_length_um,173251
+firn_ddm,wire_length_um,173201

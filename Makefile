@@ -26,6 +26,7 @@ all: place
 include tests/sim_checks.mk
 include scripts/checks.mk
 include scripts/pictures.mk
+include scripts/breakdown.mk
 
 settings = $(foreach stage,$(2),flow/$(1)/settings/$(stage).tcl)
 

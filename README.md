@@ -8,9 +8,9 @@ Both levels are signed off in release 1.1. One `make -j2 signoff` from an empty 
 
 ## Release 1.1
 
-Release 1.1 is commit cca26b6, tagged `v1.1`. Its figures come from the run above, described in `runs/release_1_1.rst`. The commits from 14535bf to the tag change only documents and records, and none of these is an input of a flow stage or of a sign-off, so `make signoff` at the release commit rebuilds nothing from that run.
+Release 1.1 is commit cca26b6. The repository carries no tags, so a release is named by its commit. Its figures come from the run above, described in `runs/release_1_1.rst`. The commits from 14535bf to cca26b6 change only documents and records, and none of these is an input of a flow stage or of a sign-off, so `make signoff` at the release commit rebuilds nothing from that run.
 
-Against release 1.0 (tag `v1.0`, runs R8 and T13), release 1.1 closes the electrical miss that 1.0 left open: the top's constraints now set a slew limit of 320 ps, so the flow's repairs and sign-off's `electrical` check judge the partitions' input pins and the `scan_out` ports, and the ECO repairs slew on long nets with a buffer halfway along them. The first clean build with that change (T14) failed sign-off on clock slew at one leaf of the top's tree, and the clock stage now splits leaves whose sinks lie far apart. The partition's sign-off figures are the same as in 1.0.
+Against release 1.0 (runs R8 and T13), release 1.1 closes the electrical miss that 1.0 left open: the top's constraints now set a slew limit of 320 ps, so the flow's repairs and sign-off's `electrical` check judge the partitions' input pins and the `scan_out` ports, and the ECO repairs slew on long nets with a buffer halfway along them. The first clean build with that change (T14) failed sign-off on clock slew at one leaf of the top's tree, and the clock stage now splits leaves whose sinks lie far apart. The partition's sign-off figures are the same as in 1.0.
 
 The release contains:
 - the RTL of both levels (frozen at f488a55), the bench, the reference model and its vector sets;
@@ -22,6 +22,9 @@ The release contains:
 What stays open is listed under Open below. None of it fails a sign-off check.
 
 ## After release 1.1
+
+The locked limits now take power over the bench's full-rate window. One `make -j2 signoff` from an empty build folder in a fresh clone of commit e586214 (runs R10 and T18, `runs/release_1_2_build.rst`) gave SIGNOFF PASS at both levels with the lock compared, and every own check passed: the partition at 51.10 mW and 0.336% of drop, the top at 220.56 mW and 1.587%, so the slice is at 1.92% at full-load power and 2.40% at 1.25 times it, against 3%. The targets table below still gives release 1.1's figures. The slew margin at the ports (319.7 ps at `scan_out[25]` against 320 ps), the hold padding on the label inputs and the spread of the partitions' clock entry (27.7 ps at SS) stay open, with their causes in that record.
+
 
 One flow change has landed after it and is not in a clean `make signoff` run: the clock stage's split of wide leaf nets now also covers the nets that its `test_clk` split makes (`flow/firn_ddm/clock.tcl`). In T15 such a net drove the run synchronizer of the shift ring 71 um from its buffer, at 51.3 ps of clock-pin slew against 60 ps, and a trial without the broadcast rule (T16) read 60.0 ps there and failed sign-off's `clocks`. A trial of the top with the change, from T15's placement (T17), passed sign-off with 45.6 ps (`runs/release_1_1.rst`). The targets below are those of the release run, not of the current commit.
 

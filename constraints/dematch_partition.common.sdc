@@ -46,6 +46,11 @@ if {![info exists ::timing_view] || !$::timing_view} {
 }
 set_load 5 [all_outputs]
 
+# Slew limit on every pin, 10% inside the library's default_max_transition of
+# 320 ps, which its cells' tables end at. The ECO's repair stops at the
+# limit, so the limit itself keeps the margin.
+set_max_transition 288 [current_design]
+
 # Port budgets
 source /opt/signoff/sdc.tcl
 set spine_inputs [get_ports {rst_n blk_* cfg_* res_req bist_mode bist_we bist_re bist_addr bist_data}]

@@ -63,8 +63,10 @@ set_load 5 [all_outputs]
 # repair nor the sign-off's electrical check judges the wires into them, and
 # run T13 read 8 partition pins over the 320 ps of the cells behind them
 # (u_partition3/cfg_data[13] at 389.9 ps at SS). 320 ps is the library's
-# default_max_transition, which its cells' tables end at.
-set_max_transition 320 [current_design]
+# default_max_transition, which its cells' tables end at. The limit is set
+# 10% inside it, at 288 ps, because the ECO's repair stops at the limit and
+# run T18 left scan_out[25] at 319.7 ps.
+set_max_transition 288 [current_design]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

@@ -33,6 +33,7 @@ read_spef $out/$eco_in.spef
 
 # Read the other corners' findings
 set eco_hold_pins [dict create]
+set eco_trim [dict create]
 foreach corner $eco_corners {
   if {$corner ne "FF"} {
     source $out/eco_$corner.tcl
@@ -84,6 +85,24 @@ foreach inst [$block getInsts] {
 set core_top [expr {[ord::dbu_to_microns [[$block getCoreArea] yMax]] - $eco_pad_row_offset}]
 global_route -start_incremental
 set changes 0
+
+# Take off the flow's hold pads that the trimmed ports' paths do not need at
+# any corner. The flow pads hold before the tree's wires and the input
+# buffers are in, on estimated wires.
+if {[info exists eco_trim_ports] && $eco_in eq "5_route"} {
+  dict set eco_trim FF [port_pad_findings $eco_trim_ports]
+  set trimmed [pads_to_trim $eco_trim [expr {$eco_hold_margin_ps + $eco_trim_guard_ps}]]
+  dict for {corner trim} $eco_trim {
+    puts "ECO: $corner [dict size [lindex $trim 0]] hold pads behind $eco_trim_ports"
+  }
+  puts "ECO: taking off [llength $trimmed] hold pads: $trimmed"
+  # remove_buffers with no names would take off every buffer, the tree's too
+  if {[llength $trimmed] > 0} {
+    remove_buffers {*}$trimmed
+    incr changes [llength $trimmed]
+  }
+  puts [format "ECO trimmed FF: hold %.1f ps" [worst_hold]]
+}
 for {set round 1} {$round <= 4} {incr round} {
   set pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $eco_hold_margin_ps \

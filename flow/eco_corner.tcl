@@ -71,4 +71,10 @@ if {$corner eq "SS"} {
   puts $findings [list set eco_slew_pins $slew_pins]
   puts "ECO $corner: [dict size $drivers] nets over the slew limit"
 }
+# List the flow's hold pads behind the trimmed ports, on the routed database only
+if {[info exists eco_trim_ports] && $eco_in eq "5_route"} {
+  set trim [port_pad_findings $eco_trim_ports]
+  puts $findings [list dict set eco_trim $corner $trim]
+  puts "ECO $corner: [dict size [lindex $trim 0]] hold pads behind $eco_trim_ports"
+}
 close $findings

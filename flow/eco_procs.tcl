@@ -39,3 +39,78 @@ proc endpoint_xy {pin} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Find the flow's hold pads on the hold paths from the given ports, with each
+# pad's delay and the endpoints behind it, at the session's corner. Returns
+# two dicts: pad -> {delay_ps endpoints}, endpoint -> worst hold slack in ps.
+# Path ends are read out before the next search, which frees them.
+proc port_pad_findings {ports} {
+  set pads [dict create]
+  foreach path_end [find_timing_paths -path_delay min -from [get_ports $ports] \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+      if {[regexp {^(hold[0-9]+)/Y$} [get_full_name $pin] -> pad]} {
+        dict set pads $pad {}
+      }
+    }
+  }
+  set slacks [dict create]
+  foreach pad [dict keys $pads] {
+    set arrivals {}
+    foreach pin_name [list $pad/A $pad/Y] {
+      set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
+      lappend arrivals [[sta::vertex_worst_arrival_path $vertex min] arrival]
+    }
+    set delay [sta::time_sta_ui [expr {[lindex $arrivals 1] - [lindex $arrivals 0]}]]
+    set endpoints [lsort -unique [lmap path_end [find_timing_paths -path_delay min -through [get_pins $pad/Y] \
+      -group_path_count 100000 -endpoint_path_count 1] {get_full_name [$path_end pin]}]]
+    foreach endpoint $endpoints {
+      if {![dict exists $slacks $endpoint]} {
+        set worst [lindex [find_timing_paths -path_delay min -to [find_endpoint $endpoint] -group_path_count 1] 0]
+        dict set slacks $endpoint [format %.2f [sta::time_sta_ui [$worst slack]]]
+      }
+    }
+    dict set pads $pad [list [format %.2f $delay] $endpoints]
+  }
+  return [list $pads $slacks]
+}
+
+# Choose the pads to take off so that every endpoint behind them keeps the
+# target hold slack at every corner. findings is a dict of corner -> {pads
+# slacks} as port_pad_findings returns them.
+proc pads_to_trim {findings target_ps} {
+  set budgets [dict create]
+  set corners [dict keys $findings]
+  set first [lindex $corners 0]
+  set trimmed {}
+  foreach pad [lsort -dictionary [dict keys [lindex [dict get $findings $first] 0]]] {
+    set fits 1
+    foreach corner $corners {
+      lassign [dict get $findings $corner] pads slacks
+      if {![dict exists $pads $pad]} {
+        set fits 0
+        break
+      }
+      lassign [dict get $pads $pad] delay endpoints
+      foreach endpoint $endpoints {
+        if {![dict exists $budgets $corner $endpoint]} {
+          dict set budgets $corner $endpoint [expr {[dict get $slacks $endpoint] - $target_ps}]
+        }
+        if {[dict get $budgets $corner $endpoint] < $delay} {
+          set fits 0
+        }
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    foreach corner $corners {
+      lassign [dict get [lindex [dict get $findings $corner] 0] $pad] delay endpoints
+      foreach endpoint $endpoints {
+        dict set budgets $corner $endpoint [expr {[dict get $budgets $corner $endpoint] - $delay}]
+      }
+    }
+    lappend trimmed $pad
+  }
+  return $trimmed
+}

@@ -5,7 +5,7 @@ CHECK_MODES := func shift capture bist
 CHECK_PYTHON := python3 scripts/checks
 
 .PHONY: checks checks-timing checks-skew checks-separation checks-utilization checks-ir \
-  checks-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo
+  checks-demo checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo
 
 checks: checks-timing checks-skew checks-separation checks-utilization checks-ir
 
@@ -21,15 +21,35 @@ FLAT_INPUTS := $(FLAT_PARTITION_NETLIST) $(FLAT_PARTITION_SPEF) \
   $(if $(filter firn_ddm,$(FLAT_LEVEL)),$(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF))
 flat_sessions = $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(1),$(FLAT)/$(corner)_$(mode)/done))
 
+# The port budgets' reference registers come from the level's sign-off run,
+# except where the clocks stay ideal
+FLAT_REFERENCE ?= build/signoff/$(FLAT_LEVEL)/timing
+FLAT_LEVEL_SPEF := $(if $(filter firn_ddm,$(FLAT_LEVEL)),$(FLAT_TOP_SPEF),$(FLAT_PARTITION_SPEF))
+flat_reference = $(FLAT_REFERENCE)/$(2)/$(1)/effective.sdc
+FLAT_REFERENCES := $(if $(FLAT_LEVEL_SPEF),$(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(call flat_reference,$(corner),$(mode)))))
+
 $(FLAT)/stamp: FORCE
-	@scripts/stamp $@ $(FLAT_INPUTS) scripts/checks/flat_sta.tcl flow/platform.tcl \
+	@scripts/stamp $@ $(FLAT_INPUTS) $(FLAT_REFERENCES) scripts/checks/flat_sta.tcl flow/platform.tcl \
 	  constraints/$(FLAT_LEVEL).common.sdc $(foreach mode,$(CHECK_MODES),constraints/$(FLAT_LEVEL).$(mode).sdc)
 
 $(FLAT)/%/done: $(FLAT)/stamp
 	CHECK_LEVEL=$(FLAT_LEVEL) CORNER=$(firstword $(subst _, ,$*)) MODE=$(lastword $(subst _, ,$*)) OUT=$(@D) \
+	  REFERENCE_SDC=$(if $(FLAT_LEVEL_SPEF),$(call flat_reference,$(firstword $(subst _, ,$*)),$(lastword $(subst _, ,$*)))) \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
 	  sta -no_splash -threads 2 -exit scripts/checks/flat_sta.tcl
+
+# Stop a flat session on a reference line that it cannot read
+checks-reference-demo:
+	@out=build/checks/flat/reference_demo; mkdir -p $$out; \
+	  CHECK_LEVEL=firn_ddm CORNER=SS MODE=func OUT=$$out TOP_NETLIST=$(FLAT_TOP_NETLIST) PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) TOP_SPEF= PARTITION_SPEF= \
+	  REFERENCE_SDC=tests/cases/spoiled_reference.sdc sta -no_splash -exit scripts/checks/flat_sta.tcl > $$out/log 2>&1; \
+	  status=$$?; cat $$out/log; \
+	  if [ $$status -eq 2 ] && grep -q 'FAIL unparsed reference' $$out/log; then \
+	    echo "demo: the flat session stopped on the spoiled reference, as it must"; \
+	  else \
+	    echo "demo: FAIL the flat session ended with status $$status"; exit 1; \
+	  fi
 
 # Flat timing in every mode
 checks-timing: $(call flat_sessions,$(CHECK_MODES))
@@ -80,4 +100,4 @@ checks-ir:
 checks-ir-demo:
 	scripts/checks/expect_fail.sh '^VDD .*FAIL' $(CHECK_PYTHON)/shift_ir.py dematch_partition --limit 0.01 --out build/checks/ir-demo
 
-checks-demo: checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo
+checks-demo: checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo

@@ -197,13 +197,31 @@ for {set step 1} {$step <= $trunk_buffers} {incr step} {
 }
 buffer_chain clk trunk $trunk
 
+# Gather the partitions' group multiplexers at the middle of their four clk pins, so that the four
+# branches have the same length. Left where the placer put them, the multiplexers sat 23 um south of
+# the middle and every branch started at a buffer 27 um west of them, so the east branches ran about
+# 55 um longer, and in the release build of 1.1 u_partition3's tree started 36 ps after u_partition0's.
+set branch_pins {}
+foreach partition {0 1 2 3} {
+  lappend branch_pins [pin_location [[$block findInst u_partition$partition] findITerm clk]]
+}
+set branch_x [expr {[tcl::mathop::+ {*}[lmap pin $branch_pins {lindex $pin 0}]] / 4.0}]
+set branch_y [expr {[tcl::mathop::+ {*}[lmap pin $branch_pins {lindex $pin 1}]] / 4.0}]
+set branch_origin [list $branch_x $branch_y]
+puts [format "CTS: partition multiplexers and branch buffers at (%.2f, %.2f)" $branch_x $branch_y]
+foreach partition {0 1 2 3} {
+  set mux [$block findInst u_test_clocking.u_group_mux[expr {$partition + 1}].u_mux]
+  $mux setLocation [ord::microns_to_dbu $branch_x] [ord::microns_to_dbu $branch_y]
+  $mux setPlacementStatus PLACED
+}
+
 # Buffer each partition's branch beside its multiplexer and beside its clk pin
 foreach partition {0 1 2 3} {
   set mux [$block findInst u_test_clocking.u_group_mux[expr {$partition + 1}].u_mux]
   set net [[$mux findITerm Y] getNet]
-  lassign [pin_location [[$block findInst u_partition$partition] findITerm clk]] pin_x pin_y
-  set toward_spine [expr {$pin_y > [lindex $mux_location 1] ? -$branch_pin_gap : $branch_pin_gap}]
-  buffer_chain [$net getName] partition$partition [list $mux_location [list $pin_x [expr {$pin_y + $toward_spine}]]]
+  lassign [lindex $branch_pins $partition] pin_x pin_y
+  set toward_spine [expr {$pin_y > $branch_y ? -$branch_pin_gap : $branch_pin_gap}]
+  buffer_chain [$net getName] partition$partition [list $branch_origin [list $pin_x [expr {$pin_y + $toward_spine}]]]
 }
 
 # Read the partitions' own clock latency from their timing view, early at the first flop and late at

@@ -98,3 +98,35 @@ set_io_pin_constraint -region [span bottom {*}$channel_ports] \
   -pin_names [concat test_clk test_rst_n test_mode test_shift scan_en {scan_in[*]} {scan_out[*]} bist_start bist_done bist_fail]
 set_io_pin_constraint -region [span top {*}$channel_ports] -pin_names {clk rst_n}
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 1 -min_distance_in_tracks
+
+# Buffer each partition's scan output on its way to the port. The ports sit
+# at the south end of the middle channel, up to 240 um of route from the
+# partitions' pins, and in run T18 scan_out[25] reached 319.7 ps of slew at
+# SS with the partition's own output buffer driving the whole route. The
+# placer puts each buffer along its route. An inclusive region over the
+# channel made global placement diverge (GPL-0304).
+set scan_buffers 0
+set scan_buffer_master [[ord::get_db] findMaster $scan_port_buffer]
+foreach bterm [$block getBTerms] {
+  if {![string match {scan_out*} [$bterm getName]] || [set net [$bterm getNet]] eq "NULL"} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  if {[llength $drivers] != 1 || ![[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
+    continue
+  }
+  set suffix [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $scan_buffer_master scan_port_buffer_$suffix]
+  set port_net [odb::dbNet_create $block scan_port_net_$suffix]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  incr scan_buffers
+}
+puts "Top: $scan_buffers partition scan outputs buffered"

@@ -23,6 +23,37 @@ proc stop {message} {
   exit 2
 }
 
+# Take the port budgets' reference registers from sign-off's session of this
+# mode and corner. Sign-off times the partitions by their views, so its mean
+# clock arrival leaves their registers out, and a mean taken over the flat
+# slice lay 15.7 ps later in run T15.
+set references [dict create]
+if {$::env(REFERENCE_SDC) ne ""} {
+  set reference_sdc $::env(REFERENCE_SDC)
+  if {![file exists $reference_sdc]} {
+    stop "missing $reference_sdc"
+  }
+  set file [open $reference_sdc]
+  set text [read $file]
+  close $file
+  foreach line [split $text "\n"] {
+    if {![string match {*-reference_pin*} $line]} {
+      continue
+    }
+    if {![regexp {\-clock \[get_clocks \{?([^\]\} ]+)\}?\]} $line -> clock_name]
+        || ![regexp {\-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $line -> pin_name]} {
+      stop "unparsed reference in $reference_sdc: $line"
+    }
+    if {[dict exists $references $clock_name] && [dict get $references $clock_name] ne $pin_name} {
+      stop "$reference_sdc refers $clock_name to both [dict get $references $clock_name] and $pin_name"
+    }
+    dict set references $clock_name $pin_name
+  }
+  dict for {clock_name pin_name} $references {
+    progress "port budgets of $clock_name count from $pin_name, as in sign-off"
+  }
+}
+
 # Check the inputs
 set inputs [list $partition_netlist]
 if {$partition_spef ne ""} {
@@ -93,6 +124,26 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
   stop "could not read $out/annotation.txt"
 }
 progress "read the parasitics, $unannotated drivers unannotated and $partial partially"
+
+if {!$ideal} {
+  # Replace at_mean_arrival once the SDC has sourced it
+  proc take_reference {command code result operation} {
+    if {[file tail [lindex $command 1]] ne "sdc.tcl"} {
+      return
+    }
+    proc ::at_mean_arrival {clock} {
+      if {![dict exists $::references $clock]} {
+        stop "sign-off's constraints give no reference pin for $clock"
+      }
+      set pin [get_pins [dict get $::references $clock]]
+      if {[llength $pin] != 1} {
+        stop "no pin [dict get $::references $clock] in the flat netlist"
+      }
+      return [list -clock $clock -reference_pin $pin]
+    }
+  }
+  trace add execution source leave take_reference
+}
 
 # Read the mode's sign-off constraints
 if {!$ideal} {

@@ -8,6 +8,11 @@ set eco_pad_cell BUFx2_ASAP7_75t_R
 set eco_pad_row_offset 1.35
 set eco_corners {SS TT FF}
 
+# Take off the flow's hold pads that the data inputs' paths do not need, down
+# to the margin and this guard for the wires that change
+set eco_trim_ports {in_*}
+set eco_trim_guard_ps 6
+
 # Repair in at most this many passes, each on the extraction of the last
 # pass's result; one more pass then only counts what is left
 set eco_max_passes 3

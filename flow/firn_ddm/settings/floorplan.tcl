@@ -18,5 +18,8 @@ set sign_pin_clearance 6.0
 # only from the spine's west end, and run T6 read 12.2% of drop at its east end.
 set partition_halo 2.5
 
+# Drive the partitions' scan outputs from halfway to their ports
+set scan_port_buffer BUFx4f_ASAP7_75t_R
+
 # Registers left out of scan
 set scan_plain {*shift_ring* *meta_q*}

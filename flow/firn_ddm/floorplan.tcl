@@ -120,13 +120,15 @@ foreach bterm [$block getBTerms] {
   if {[llength $drivers] != 1 || ![[[[lindex $drivers 0] getInst] getMaster] isBlock]} {
     continue
   }
+  # Keep the port on its own net, which the netlist names after the port
   set suffix [regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
   set buffer [odb::dbInst_create $block $scan_buffer_master scan_port_buffer_$suffix]
-  set port_net [odb::dbNet_create $block scan_port_net_$suffix]
-  $bterm disconnect
-  $bterm connect $port_net
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $port_net
+  set pin_net [odb::dbNet_create $block scan_port_net_$suffix]
+  set driver [lindex $drivers 0]
+  $driver disconnect
+  $driver connect $pin_net
+  [$buffer findITerm A] connect $pin_net
+  [$buffer findITerm Y] connect $net
   incr scan_buffers
 }
 puts "Top: $scan_buffers partition scan outputs buffered"

@@ -37,20 +37,30 @@ if {$::env(REFERENCE_SDC) ne ""} {
   set text [read $file]
   close $file
   foreach line [split $text "\n"] {
-    if {![string match {*-reference_pin*} $line]} {
+    if {![regexp {^set_(input|output)_delay } $line] || ![string match {*-clock *} $line]} {
       continue
     }
-    if {![regexp {\-clock \[get_clocks \{?([^\]\} ]+)\}?\]} $line -> clock_name]
-        || ![regexp {\-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $line -> pin_name]} {
+    if {![regexp {\-clock \[get_clocks \{?([^\]\} ]+)\}?\]} $line -> clock_name]} {
+      stop "unparsed clock in $reference_sdc: $line"
+    }
+    # A clock whose registers all lie in views has no reference pin in sign-off
+    if {![string match {*-reference_pin*} $line]} {
+      if {![dict exists $references $clock_name]} {
+        dict set references $clock_name ""
+      }
+      continue
+    }
+    if {![regexp {\-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $line -> pin_name]} {
       stop "unparsed reference in $reference_sdc: $line"
     }
-    if {[dict exists $references $clock_name] && [dict get $references $clock_name] ne $pin_name} {
-      stop "$reference_sdc refers $clock_name to both [dict get $references $clock_name] and $pin_name"
+    set known [expr {[dict exists $references $clock_name] ? [dict get $references $clock_name] : ""}]
+    if {$known ne "" && $known ne $pin_name} {
+      stop "$reference_sdc refers $clock_name to both $known and $pin_name"
     }
     dict set references $clock_name $pin_name
   }
   dict for {clock_name pin_name} $references {
-    progress "port budgets of $clock_name count from $pin_name, as in sign-off"
+    progress "port budgets of $clock_name count from [expr {$pin_name eq "" ? "its edge" : $pin_name}], as in sign-off"
   }
 }
 
@@ -135,8 +145,11 @@ if {!$ideal} {
       if {![dict exists $::references $clock]} {
         stop "sign-off's constraints give no reference pin for $clock"
       }
-      set pin [get_pins [dict get $::references $clock]]
-      if {[llength $pin] != 1} {
+      if {[dict get $::references $clock] eq ""} {
+        return [list -clock $clock]
+      }
+      set pin [sta::find_pin [dict get $::references $clock]]
+      if {$pin eq "NULL" || $pin eq ""} {
         stop "no pin [dict get $::references $clock] in the flat netlist"
       }
       return [list -clock $clock -reference_pin $pin]

@@ -50,9 +50,10 @@ if {$::env(REFERENCE_SDC) ne ""} {
       }
       continue
     }
-    if {![regexp {\-reference_pin \[get_pins \{?([^\]\}]+)\}?\]} $line -> pin_name]} {
+    if {![regexp {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\]\s]+))\]} $line -> braced bare]} {
       stop "unparsed reference in $reference_sdc: $line"
     }
+    set pin_name "$braced$bare"
     set known [expr {[dict exists $references $clock_name] ? [dict get $references $clock_name] : ""}]
     if {$known ne "" && $known ne $pin_name} {
       stop "$reference_sdc refers $clock_name to both $known and $pin_name"

@@ -174,6 +174,7 @@ ci-top:
 	@scripts/timed "shift ring check and its failing copies" $(MAKE) --no-print-directory check-ring
 	@scripts/timed "SRAM pin checks and their failing copies" $(MAKE) --no-print-directory sram-pins sram-pins-demo
 	@scripts/timed "output queue margins and their failing copy" $(MAKE) --no-print-directory outq-margin outq-margin-demo
+	@scripts/timed "flat timing on a spoiled reference line" $(MAKE) --no-print-directory checks-reference-demo
 	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
 	@scripts/timed "early sign-off, top" \
 	  signoff run signoff/firn_ddm.toml -j 4 --early build/firn_ddm/1_synth.v --out build/signoff-ci/top-early

@@ -71,6 +71,20 @@ without any parasitics are only counted, because they drive no net. In the
 partition these are the clock tree's dummy loads and a few buffers whose
 output is unconnected.
 
+The port budgets count from the reference register that sign-off chose in
+its own session of the same mode and corner. Sign-off times the top with the
+partitions as timing views, so its mean clock arrival leaves the
+partitions' registers out, and a mean over the flat slice lay 15.7 ps later
+in run T15. The session therefore reads the ``-reference_pin`` of every
+clock from ``build/signoff/firn_ddm/timing/MODE/CORNER/effective.sdc`` and
+uses it in place of ``at_mean_arrival``. A clock that sign-off gives no
+reference pin, such as ``shift_clk1`` to ``shift_clk4``, whose registers lie
+only in the partitions, counts from its edge as it does in sign-off. The
+session stops on a missing file, a line that it cannot read, two reference
+pins for one clock or a pin that the flat netlist lacks, and
+``make checks-reference-demo`` shows it stopping on a spoiled line. The flat
+checks therefore run only after the top's sign-off.
+
 A session holds one mode only. OpenSTA can hold several modes in one
 session, but the port budgets take their reference register from the
 propagated tree while the SDC is read, and with several modes loaded the
@@ -381,14 +395,14 @@ Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs
 rests on their typical views, so it is an estimate in all of these views.
 
-Results of R9 and T15
----------------------
+Results of R12 and T21
+----------------------
 
-The checks ran on the final databases of the partition's run R9 and the
-top's run T15, with the slice flat. The SRAMs have a typical view only, so
-every figure through them is an estimate. The latest ``clk`` pin of the top
-and of each partition is an SRAM clock pin, so the skew, insertion delay and
-separation figures are estimates too.
+The checks ran on the final databases of the partition's run R12 and the
+top's run T21, the release build of 1.2, with the slice flat. The SRAMs have
+a typical view only, so every figure through them is an estimate. The latest
+``clk`` pin of the slice is an SRAM clock pin, so the skew, insertion delay
+and separation figures are estimates too.
 
 .. list-table::
    :header-rows: 1
@@ -398,51 +412,51 @@ separation figures are estimates too.
      - FF
      - Result
    * - setup WNS, func, capture and bist
-     - +15.2 ps
-     - +165.2 ps
+     - +60.4 ps
+     - +195.1 ps
      - pass
    * - setup WNS, shift
-     - +884.9 ps
-     - +931.0 ps
+     - +835.7 ps
+     - +893.4 ps
      - pass
    * - hold WNS, func, capture and bist
-     - +23.0 ps
+     - +20.6 ps
      - +8.1 ps
      - pass
    * - hold WNS, shift
-     - +23.9 ps
-     - +8.1 ps
+     - +20.6 ps
+     - +1.3 ps
      - pass
    * - skew of ``clk``, each partition, flops and register files
-     - 41.0 ps
-     - 25.9 ps
+     - 42.8 ps
+     - 25.3 ps
      - pass
    * - skew of ``clk``, the top's own registers and SRAMs
-     - 62.0 ps
-     - 45.0 ps
+     - 54.2 ps
+     - 42.8 ps
      - pass
    * - skew of ``clk``, the whole slice
-     - 77.1 ps
-     - 53.3 ps
+     - 81.9 ps
+     - 57.9 ps
      - pass
    * - insertion delay of ``clk``, the whole slice
-     - 387.7 to 464.8 ps
-     - 233.7 to 287.0 ps
+     - 319.3 to 401.2 ps
+     - 191.5 to 249.4 ps
      -
    * - smallest separation of adjacent shift groups
-     - 1,833.9 ps (groups 0-1)
-     - 1,898.8 ps (groups 0-1)
+     - 1,858.2 ps (groups 3-4)
+     - 1,914.3 ps (groups 4-0)
      - pass
    * - utilization, partition
      - 54.4%
      -
      - pass
    * - utilization, top, with the macros and outside them
-     - 80.0%, 10.2%
+     - 80.0%, 10.1%
      -
      - no limit
    * - SLVT share, partition and top
-     - 0.03% (16 cells), 0.04% (5 cells)
+     - 0.02% (11 cells), 0.06% (7 cells)
      -
      - pass
    * - shift IR drop at 1.25 times shift power, partition (VDD / VSS)
@@ -450,28 +464,23 @@ separation figures are estimates too.
      -
      - pass
    * - shift IR drop at 1.25 times shift power, top (VDD / VSS)
-     - 0.590 / 0.594%
+     - 0.591 / 0.595%
      -
      - pass
    * - shift IR drop at 1.25 times shift power, slice (VDD / VSS)
-     - 0.730 / 0.735%
+     - 0.731 / 0.736%
      -
      - pass
 
-The worst hold path at FF in func, capture and bist lies inside a partition
-(``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
-``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``), and in shift it
-lies at the top (``packet_payload[28]_reg`` to
-``u_dealer.item_cfg_data_q[30]_reg``), both at +8.1 ps. Neither touches an
-SRAM. The worst setup path at SS, ``in_label[0]`` to ``label[0]_reg``, reads
-+15.2 ps here and +30.9 ps in sign-off, because this check refers the port
-budgets to the mean ``clk`` arrival of the whole flat slice, which lies
-15.7 ps later than the top's own mean. In run T11 flat timing missed hold at FF by 9.8 ps on the paths from
-the partitions' result registers to the top's ``u_merge`` registers, which
-sign-off read as met through the partitions' views. The top's flow now
-derates the partitions' early arcs (``runs/closure_54.rst``), and in T15 the
-worst of those paths has +10.5 ps at FF (``u_partition0/res_data[28]_reg`` to
-``u_merge.res_data_q[28]_reg``).
+The worst setup path at SS runs from the ``in_label`` ports to the label
+registers and reads +60.4 ps, as in sign-off, since the port budgets now
+count from sign-off's reference registers. The worst shift hold at FF,
++1.3 ps, runs from ``scan_in[31]`` to ``u_partition0/u_result.data[0]_reg``.
+Sign-off gives ``shift_clk1`` no reference register, so that budget counts
+from the clock's edge here too, and sign-off reads the same path through the
+partition's view with no less than the top's worst hold, +8.1 ps. The paths from the partitions' result
+registers to the top's ``u_merge`` registers, which missed hold at FF by
+9.8 ps in run T11 (``runs/closure_54.rst``), have +18.7 ps or more at FF.
 
 The same run passed the scan shift simulation of both final netlists (106
 chains, 37,998 flops, no flop wrong), the reset check (1,313 edges in the
@@ -489,11 +498,10 @@ larger than a skew taken only between launching and capturing registers.
 Limitations
 -----------
 
-- The flat sessions take the port budgets' reference register near the mean
-  latency of every register of the slice, the partitions' included. The
-  sign-off of the top sees the partitions as timing views, so its reference
-  register and thus its port budgets can differ, by 15.7 ps in T15, where
-  the flat check is the stricter of the two.
+- The flat sessions take the port budgets' reference registers from the
+  top's sign-off run, so they cannot run before it, and they judge the
+  budgets exactly as that run placed them, not against the flat slice's
+  own mean arrival.
 - The slice drop adds the top's worst node and the partition's worst node,
   which need not lie at one place, so it overstates the drop.
 - The four partitions are taken to draw the same shift power, from the

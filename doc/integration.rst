@@ -125,8 +125,9 @@ Clocks
 
 ``clk`` enters at the north pin and runs down the channel between
 ``u_partition0`` and ``u_partition1`` through three ``BUFx12f`` to the five
-group multiplexers at the middle of the spine's south edge, which feed the
-top's tree and the four partitions' trees. The figures table gives the
+group multiplexers in the spine, which feed the top's tree and the four
+partitions' trees. The four partitions' multiplexers sit at the middle of
+their four ``clk`` pins. The figures table gives the
 insertion delay from the pin to the flops and the mean arrival at the port
 registers. The ``in_*`` and ``out_*`` budgets count from that mean arrival,
 so balance your tree so that the flops that drive ``in_*`` and sample
@@ -269,11 +270,12 @@ pins with that corner's latency.
 The Liberty models carry no ``max_transition`` on their input pins, so a
 tool that reads them does not check slew at those pins unless your
 constraints set a limit. Set ``set_max_transition 320`` (ps) on your design,
-which is the limit of the cells behind every input, as the slice's own
-constraints do since release 1.1 (``firn_ddm.common.sdc``). In T15 no
-partition input pin and no port of the slice is over it; the worst pin is
-``scan_out[0]`` at 305.2 ps at SS (sign-off ``electrical``). The ``scan_out``
-ports are driven across the spine, so keep your load on them small: the
+which is the limit of the cells behind every input. The slice's own
+constraints set 288 ps, 10% inside it, since release 1.2
+(``firn_ddm.common.sdc``). In T21 no partition pin and no port of the slice
+is over 288 ps. The worst pin is ``u_partition3/scan_in[22]`` at 282.5 ps at
+SS (sign-off ``electrical``). The ``scan_out`` ports are driven across the
+spine, so keep your load on them small: the
 figure is at the constraints' port load.
 
 The SRAMs have typical views only, which every corner reads with a 10%

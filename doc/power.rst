@@ -11,7 +11,7 @@ pins, so the limit is shared between the levels.
 
 The requirement allows a static drop of 3% of the 0.63 V supply per rail at
 1.25 times the larger of full-load functional power and shift power. Sign-off
-measures the drop at the workload's own power, where the limit is 2.4%,
+measures the drop at the full-load power, where the limit is 2.4%,
 shared as 0.4% inside a partition and 2.0% in the top (``plan.rst``, "Power
 and IR drop"). The project's shift-mode script scales the power by 1.25 and
 holds each level to the same share. Static drop is linear in the currents,
@@ -32,11 +32,10 @@ the power of its typical Liberty view plus the locked estimate of 2 mW. Each
 partition counts at the top with the power of its own sign-off run. The
 simulation has no delays, so glitch power is left out.
 
-Note that the figure is the average over the whole workload run, which
-includes the ramp-up and the drain of the pipeline. The testbench measures
-its full-rate window from 701.5 to 2,063.5 ns of the 2,694 ns run. The power
-in that window alone was not measured, so the steady full-load power is
-somewhat higher than the figure.
+The power is taken over the testbench's full-rate window only, from its
+figure ``busy_from_ns`` to ``busy_to_ns`` (701.5 to 2,063.5 ns of the
+2,694 ns run), so the ramp-up and the drain of the pipeline are left out and
+the figure is the full-load power that the requirement names.
 
 The IR check then solves each rail with every instance at that power, from
 the partition's M6 pins or from the top's bump feed points.
@@ -83,16 +82,16 @@ has its own scale. At the top the partitions' inside is not solved, so their
 drop is in the partition's maps.
 
 .. image:: drop_firn_ddm_func.png
-   :alt: Functional static drop of the top, run T15
+   :alt: Functional static drop of the top, run T21
 
 .. image:: drop_firn_ddm_shift.png
-   :alt: Shift-mode static drop of the top, run T15
+   :alt: Shift-mode static drop of the top, run T21
 
 .. image:: drop_dematch_partition_func.png
-   :alt: Functional static drop of the partition, run R9
+   :alt: Functional static drop of the partition, run R12
 
 .. image:: drop_dematch_partition_shift.png
-   :alt: Shift-mode static drop of the partition, run R9
+   :alt: Shift-mode static drop of the partition, run R12
 
 Figures
 -------
@@ -109,64 +108,64 @@ logs beside it (``power/``, ``ir/``). The script's come from
      - Run
      - Made by
    * - Partition power, functional
-     - 49.66 mW: 27.12 mW in cells, 22.54 mW in the three register files
+     - 51.03 mW: 28.49 mW in cells, 22.54 mW in the three register files
        (16.54 mW from their view and 3 x 2 mW), estimate
-     - R9
+     - R12
      - sign-off power
    * - Top power, functional
-     - 214.46 mW: 198.66 mW in the four partitions, 6.12 mW in the top's
+     - 220.33 mW: 204.13 mW in the four partitions, 6.51 mW in the top's
        cells, 9.68 mW in the two sign SRAMs (5.68 mW from their view and
        2 x 2 mW), estimate
-     - T15 with R9
+     - T21 with R12
      - sign-off power
    * - Partition power, shift
-     - 11.46 mW: 5.46 mW in cells, 6.00 mW in SRAMs, estimate
-     - R9
+     - 11.45 mW: 5.45 mW in cells, 6.00 mW in SRAMs, estimate
+     - R12
      - ``shift_ir.py``
    * - Top power, shift
-     - 51.16 mW: 45.84 mW in the partitions, 1.32 mW in the top's cells,
+     - 51.11 mW: 45.79 mW in the partitions, 1.32 mW in the top's cells,
        4.00 mW in SRAMs, estimate
-     - T15 with R9
+     - T21 with R12
      - ``shift_ir.py``
    * - Power for the limit, 1.25 x the larger (functional)
-     - 268.07 mW for the slice, estimate
-     - T15 with R9
+     - 275.41 mW for the slice, estimate
+     - T21 with R12
      - from sign-off power
-   * - Partition drop, functional, at workload power (VDD / VSS)
-     - 0.333 / 0.336% (2.10 / 2.11 mV) at ``u_table.u_macro``, limit 0.4%,
+   * - Partition drop, functional, at full-load power (VDD / VSS)
+     - 0.333 / 0.336% (2.10 / 2.12 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R9
+     - R12
      - sign-off ir
-   * - Top drop, functional, at workload power (VDD / VSS)
-     - 1.517 / 1.567% (9.56 / 9.87 mV) at ``u_sign_delay.u_sign0.u_macro``
+   * - Top drop, functional, at full-load power (VDD / VSS)
+     - 1.539 / 1.590% (9.69 / 10.02 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T15
+     - T21
      - sign-off ir
-   * - Slice drop, functional, at 1.25 x workload power (VDD / VSS)
-     - 2.31 / 2.38%, limit 3%, estimate
-     - T15 with R9
+   * - Slice drop, functional, at 1.25 x full-load power (VDD / VSS)
+     - 2.34 / 2.41%, limit 3%, estimate
+     - T21 with R12
      - from sign-off ir, (partition + top) x 1.25
    * - Partition drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.140 / 0.142% (0.88 / 0.89 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R9
+     - R12
      - ``shift_ir.py``
    * - Top drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.590 / 0.594% (3.72 / 3.74 mV) at ``u_sign_delay.u_sign0.u_macro``
+     - 0.591 / 0.595% (3.72 / 3.75 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T15
+     - T21
      - ``shift_ir.py``
    * - Slice drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.730 / 0.735%, limit 3%, estimate
-     - T15 with R9
+     - 0.731 / 0.736%, limit 3%, estimate
+     - T21 with R12
      - ``shift_ir.py``
    * - Drop maps, functional
      - ``drop_firn_ddm_func.png``, ``drop_dematch_partition_func.png``
-     - T15, R9
+     - T21, R12
      - ``drop_map.py`` on sign-off's node voltages
    * - Drop maps, shift
      - ``drop_firn_ddm_shift.png``, ``drop_dematch_partition_shift.png``
-     - T15, R9
+     - T21, R12
      - ``drop_map.py`` on the script's node voltages
 
 The feed points are those of a 50 um bump grid centred on the top's outline,

@@ -6,6 +6,7 @@ the slow corner (SS, 0.63 V, 100 C) with 5% derates and the flow SDC's
 uncertainty, with ideal clocks before the clock tree. The SRAM views are
 typical only, so every timing figure that crosses an SRAM is an estimate.
 Hold, global-route overflow and DRC count are not measured before routing.
+Wall time is given for the runs whose stage times were recorded.
 
 .. list-table::
    :header-rows: 1
@@ -20,6 +21,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - Overflow
      - DRC
      - Area
+     - Wall time
      - Record
    * - S1
      - 1d21f8e
@@ -31,6 +33,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 
      - 
      - 53,257 cells
+     - 
      - ``first_synthesis.rst``
    * - S2
      - bca077b
@@ -42,6 +45,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 
      - 
      - 46,756 cells
+     - 
      - ``first_synthesis.rst``
    * - P2
      - bca077b
@@ -53,6 +57,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - n/a
      - n/a
      - 51,352 cells, 7,776 um2
+     - 
      - ``placement.rst``
    * - P3
      - 194a979
@@ -64,6 +69,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - n/a
      - n/a
      - 51,381 cells, 7,778 um2
+     - 
      - ``placement.rst``
    * - T3
      - 194a979
@@ -75,11 +81,13 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - n/a
      - n/a
      - 10,825 cells, 1,767 um2
+     - 
      - ``placement.rst``
    * - A1
      - 194a979
      - firn_ddm
      - sign SRAM pin access
+     - 
      - 
      - 
      - 
@@ -97,6 +105,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - n/a
      - n/a
      - 10,779 cells, 1,782 um2
+     - 
      - ``placement.rst``, ``sign_sram_access.rst``
    * - R1
      - f94929a (earlier script)
@@ -108,6 +117,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 53,972 cells, 8,021 um2
+     - 
      - ``partition_route.rst``
    * - R2
      - f94929a
@@ -119,6 +129,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,157 cells, 8,108 um2
+     - 
      - ``partition_route.rst``
    * - R3
      - a836ae0
@@ -130,6 +141,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,480 cells, 8,128 um2
+     - 
      - ``partition_signoff.rst``
    * - R4
      - 960ad22
@@ -141,6 +153,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,485 cells, 8,128 um2
+     - 
      - ``partition_signoff.rst``
    * - T5
      - 960ad22
@@ -152,6 +165,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 9,821 (scratch, 5 iterations)
      - 
      - 12,996 cells
+     - 
      - ``top_route.rst``
    * - T6
      - 22adb50
@@ -163,6 +177,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 13,866 cells, 2,058 um2
+     - 
      - ``top_route.rst``
    * - R5
      - f488a55
@@ -174,6 +189,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 
      - 54,287 cells
+     - 
      - ``closure.rst``
    * - T7
      - 1997ce7
@@ -185,6 +201,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 5 (after the ECO)
      - 12,847 cells
+     - 
      - ``closure.rst``
    * - R6
      - d5faa5b
@@ -196,6 +213,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 53,945 cells, 8,058 um2
+     - 
      - ``closure.rst``
    * - T8
      - cdc9e64
@@ -207,6 +225,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,922 cells, 1,795 um2
+     - 
      - ``closure.rst``
    * - T9
      - 567a583
@@ -218,6 +237,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,920 cells, 1,795 um2
+     - 
      - ``closure.rst``
 
    * - R7
@@ -230,6 +250,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,406 cells, 8,128 um2, 54.4%
+     - 
      - ``closure_54.rst``
    * - T10
      - 7d3b5bd
@@ -241,6 +262,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 
      - 1,773 um2
+     - 
      - ``closure_54.rst``
    * - T11
      - 4cdaaf5
@@ -252,6 +274,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,667 cells
+     - 
      - ``closure_54.rst``
    * - T12
      - faeb6ad
@@ -263,6 +286,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,795 cells, 1,793 um2
+     - 
      - ``closure_54.rst``
    * - R8
      - 7172c7a
@@ -274,6 +298,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,407 cells, 8,128 um2, 54.4%
+     - 
      - ``closure_release.rst``
    * - T13
      - 7172c7a
@@ -285,6 +310,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 13,071 cells, 1,813 um2
+     - 
      - ``closure_release.rst``
    * - R9
      - 14535bf
@@ -296,6 +322,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 54,407 cells, 8,128 um2, 54.4%
+     - 
      - ``release_1_1.rst``
    * - T14
      - 35ba171
@@ -307,6 +334,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,956 cells
+     - 
      - ``release_1_1.rst``
    * - T15
      - 14535bf
@@ -318,6 +346,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,951 cells, 1,809 um2
+     - 
      - ``release_1_1.rst``
    * - T16
      - cca26b6, broadcast rule left out (trial, not committed)
@@ -329,6 +358,7 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,916 cells, 1,798 um2
+     - 
      - ``release_1_1.rst``
    * - T17
      - cca26b6 with the clock stage of the next commit
@@ -340,12 +370,86 @@ Hold, global-route overflow and DRC count are not measured before routing.
      - 0
      - 0
      - 12,975 cells, 1,812 um2
+     - 
      - ``release_1_1.rst``
+   * - R10
+     - e586214
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS with the lock compared
+     - +130.3
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 8,128 um2
+     - about 3 h 15 min for the whole build with T18
+     - ``release_1_2_build.rst``
+   * - T18
+     - e586214
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R10), SIGNOFF PASS with the lock compared
+     - +32.0
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 1,812 um2
+     - with R10
+     - ``release_1_2_build.rst``
+   * - T19
+     - af781d6 (working folder, on a partition built from R12's inputs)
+     - firn_ddm
+     - final, GDS, sign-off without the record: FAIL on 96 loops behind the scan port buffers
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - T20
+     - a37fdc7 (working folder)
+     - firn_ddm
+     - final, GDS, sign-off structure and equivalence only, PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``release_1_2.rst``
+   * - R12
+     - a37fdc7
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS with the lock compared
+     - +113.8
+     - 0
+     - +8.0 ps (FF)
+     - 0
+     - 0
+     - 54,537 cells, 8,130 um2
+     - 76.6 min to the views, 14 min sign-off
+     - ``release_1_2.rst``
+   * - T21
+     - a37fdc7
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R12), SIGNOFF PASS with the lock compared
+     - +60.4
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,652 cells, 1,784 um2
+     - 23.3 min to the views, 32 min sign-off; 2 h 25 min for the whole build, and 14 min for the checks' rerun at 8872606
+     - ``release_1_2.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` were written from the placed databases of
 runs R6 and T9 by ``make pictures``. ``dematch_partition_final.png``,
 ``firn_ddm_final.png`` and ``firn_ddm_final_small.png`` are written from the
-final databases of runs R9 and T15 by ``make pictures-final``. Both use
+final databases of
+runs R12 and T21 by ``make pictures-final``. Both use
 ``scripts/layout_picture.py``.
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

@@ -4,13 +4,18 @@ Firn-DDM is one slice of a probabilistic-shaping distribution dematcher for cons
 
 ![Routed top level: four partitions around the spine, the sign SRAMs in orange](runs/firn_ddm_final_small.png)
 
-Both levels are signed off in release 1.1. One `make -j2 signoff` from an empty build folder in a fresh clone of commit 14535bf took both levels to GDS and gave SIGNOFF PASS for `dematch_partition` (run R9) and for `firn_ddm` (run T15), and every project check passed on the same layouts. Nothing was resumed. `signoff/pending` is empty. The partition stands at 54.4% utilization on 16,741 um2 and the top on 89,263 um2, both within their outline goals.
+Both levels are signed off in release 1.2. One `make -j2 signoff` from an empty build folder in a fresh clone beside the working folder, so that sign-off compared the lock, took both levels to GDS and gave SIGNOFF PASS for `dematch_partition` (run R12) and for `firn_ddm` (run T21). Its flat timing sessions then stopped on a fault of their own script, and after the one-line fix (commit 8872606) the same `make -j2 signoff` in the same clone rebuilt nothing and every project check passed on the same layouts. `signoff/pending` is empty. The partition stands at 54.4% utilization on 16,741 um2 and the top on 89,263 um2, both within their outline goals.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit cca26b6. The repository carries no tags, so a release is named by its commit. Its figures come from the run above, described in `runs/release_1_1.rst`. The commits from 14535bf to cca26b6 change only documents and records, and none of these is an input of a flow stage or of a sign-off, so `make signoff` at the release commit rebuilds nothing from that run.
+Release 1.2 is commit 8872606, built as `runs/release_1_2.rst` describes. The repository carries no tags, so a release is named by its commit. The clone was made at af781d6, fast-forwarded to a37fdc7 during the partition's ECO and to 8872606 after the sign-offs. a37fdc7 changes only the top's floorplan script and the flat timing script, which no partition stage reads, and 8872606 only the flat timing script, which no flow stage or sign-off reads, so every layout and sign-off of the run is 8872606's. The commits after 8872606 change only documents, records and the CI list.
 
-Against release 1.0 (runs R8 and T13), release 1.1 closes the electrical miss that 1.0 left open: the top's constraints now set a slew limit of 320 ps, so the flow's repairs and sign-off's `electrical` check judge the partitions' input pins and the `scan_out` ports, and the ECO repairs slew on long nets with a buffer halfway along them. The first clean build with that change (T14) failed sign-off on clock slew at one leaf of the top's tree, and the clock stage now splits leaves whose sinks lie far apart. The partition's sign-off figures are the same as in 1.0.
+Against release 1.1 (runs R9 and T15), release 1.2 gives margins back and measures power at full load:
+- The locked limits take power over the bench's full-rate window, so every power and IR figure below is at full load.
+- Both levels set a slew limit of 288 ps, 10% inside the library's 320 ps, and the worst pin of the slice is at 282.5 ps.
+- The top's four partition branches start at the middle of the four `clk` pins, which lie within 11.6 ps of each other at SS and 9.7 ps at FF.
+- The top's ECO takes off flow hold pads on the `in_*` paths that no corner needs, and the top's worst setup at SS is +60.4 ps.
+- The flat timing check counts the port budgets from sign-off's own reference registers.
 
 The release contains:
 - the RTL of both levels (frozen at f488a55), the bench, the reference model and its vector sets;
@@ -19,47 +24,41 @@ The release contains:
 - `make handoff`, which writes and reads back GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, one SDC a mode and the chain descriptions of both levels;
 - the integration, test and power notes in `doc/`.
 
-What stays open is listed under Open below. None of it fails a sign-off check.
-
-## After release 1.1
-
-The locked limits now take power over the bench's full-rate window. One `make -j2 signoff` from an empty build folder in a fresh clone of commit e586214 (runs R10 and T18, `runs/release_1_2_build.rst`) gave SIGNOFF PASS at both levels with the lock compared, and every own check passed: the partition at 51.10 mW and 0.336% of drop, the top at 220.56 mW and 1.587%, so the slice is at 1.92% at full-load power and 2.40% at 1.25 times it, against 3%. The targets table below still gives release 1.1's figures. The slew margin at the ports (319.7 ps at `scan_out[25]` against 320 ps), the hold padding on the label inputs and the spread of the partitions' clock entry (27.7 ps at SS) stay open, with their causes in that record.
-
-
-One flow change has landed after it and is not in a clean `make signoff` run: the clock stage's split of wide leaf nets now also covers the nets that its `test_clk` split makes (`flow/firn_ddm/clock.tcl`). In T15 such a net drove the run synchronizer of the shift ring 71 um from its buffer, at 51.3 ps of clock-pin slew against 60 ps, and a trial without the broadcast rule (T16) read 60.0 ps there and failed sign-off's `clocks`. A trial of the top with the change, from T15's placement (T17), passed sign-off with 45.6 ps (`runs/release_1_1.rst`). The targets below are those of the release run, not of the current commit.
+What stays open is listed under Open below. None of it fails a sign-off check. Release 1.1 (commit cca26b6) is described in `runs/release_1_1.rst`, and the clean build of e586214 that first measured power at full load in `runs/release_1_2_build.rst`.
 
 ## Targets
 
-Every figure below comes from that run: partition run R9 and top run T15, built from commit 14535bf. Timing figures that cross an SRAM rest on typical-only SRAM views and are estimates, and so are the power and IR figures, which count each SRAM at the specification's estimate.
+Every figure below comes from the release run: partition run R12 and top run T21, built from commit a37fdc7 and checked at 8872606. Timing figures that cross an SRAM rest on typical-only SRAM views and are estimates, and so are the power and IR figures, which count each SRAM at the specification's estimate.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 16 amplitudes per cycle | 16.000 (`bench_amplitudes_per_cycle`) | sign-off `bench`, R9 and T15 |
-| Latency | fixed, at most 600 cycles | 550 on every record (`bench_latency_cycles`) | sign-off `bench`, R9 and T15 |
-| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 27 checks, recorded in `runs/signoff.csv` | R9 |
-| Partition setup and hold, every mode, SS, TT and FF | 0 ps or better | setup +130.2 ps (SS), hold +8.1 ps (FF) | R9 |
-| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 29.8 ps, 13.2 ps (sign-off); 41.0 ps at SS and 25.9 ps at FF in the flat slice | R9, T15 |
-| Partition static IR drop, and in shift mode | 0.4% of the slice's 3% | 0.34% (sign-off); 0.14% in shift mode (own script) | R9 |
-| Partition outline | up to 1.3:1 at 54%, at most 16,800 um2 (goal) | 146.232 x 114.480 um, 1.28:1, 54.4%, 16,741 um2 | R9 |
-| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R9 |
-| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks, recorded in `runs/signoff.csv` | T15 |
-| Top setup and hold, every mode, SS, TT and FF | 0 ps or better | setup +30.9 ps (SS), hold +8.1 ps (FF) | T15 |
-| Top clock-pin slew | 60 ps at TT | 51.3 ps, `u_test_clocking.u_shift_ring.u_run_sync.meta_q_reg` (sign-off `clocks`) | T15 |
-| Slew at every pin, the partitions' input pins and the ports included | 320 ps | 0 pins over; worst 305.2 ps at `scan_out[0]` (SS) (sign-off `electrical`) | T15 |
-| Top outline | about 1.2:1, wider than tall, channels at most 10 um, at most 90,000 um2 (goal) | 320.976 x 278.100 um, 1.15:1, 9.5 um channels, 45 um spine, 89,263 um2 | T15 |
-| Top routing | no overflow, no DRC marker, M1 to M7, M8 and M9 for power | 0 overflow, 0 markers | T15 |
-| Top static IR drop, and in shift mode | 2% of the slice's 3% | 1.57% (sign-off); 0.59% in shift mode (own script) | T15 |
-| Slice static IR drop at 1.25 times the larger power | 3% | 2.38% functional, from sign-off's two drops; 0.73% in shift mode (own script) | R9 and T15 |
-| Skew across the hierarchy | 100 ps | 77.1 ps at SS, 53.3 ps at FF (own script, slice flat) | T15 with R9 |
-| Shift group separation at the flops, SS and FF | at least 1.6 ns | 1.834 ns at SS, 1.899 ns at FF, groups 0-1 (own script) | T15 with R9 |
-| Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | worst setup +15.2 ps (func, SS), worst hold +8.1 ps (FF) | T15 with R9 |
-| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,407 a partition and 12,951 at the top, 230,579 in all | R9, T15 |
-| SLVT share | at most 28% at each level | 0.03% partition, 0.04% top | R9, T15 |
-| Scan chains | at most 400 flops | 24 a partition, 10 at the top, longest 374; the scan shift simulation passes on all 106 chains | R9, T15 |
-| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, R9 and T15 |
-| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, R9 and T15 |
-| BIST in gate simulation on the final netlists | pass | pass at both levels (sign-off `gatesim`) | R9, T15 |
-| Reset and SRAM pin checks | pass | four-state reset check and SRAM pin checks pass | R9, T15 |
+| Throughput | 16 amplitudes per cycle | 16.000 (`bench_amplitudes_per_cycle`) | sign-off `bench`, R12 and T21 |
+| Latency | fixed, at most 600 cycles | 550 on every record (`bench_latency_cycles`) | sign-off `bench`, R12 and T21 |
+| Partition sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 28 checks with the lock compared, recorded in `runs/signoff.csv` | R12 |
+| Partition setup and hold, every mode, SS, TT and FF | 0 ps or better | setup +113.8 ps (SS), hold +8.0 ps (FF) | R12 |
+| Partition skew and clock-pin slew | 80 ps, 60 ps at TT | 33.8 ps, 14.4 ps (sign-off); 42.8 ps at SS and 25.3 ps at FF in the flat slice | R12, T21 |
+| Partition static IR drop at full load, and in shift mode | 0.4% of the slice's 3% | 0.336% (sign-off, VSS); 0.142% in shift mode (own script) | R12 |
+| Partition outline | up to 1.3:1 at 54%, at most 16,800 um2 (goal) | 146.232 x 114.480 um, 1.28:1, 54.4%, 16,741 um2 | R12 |
+| Partition routing | no overflow, no DRC marker, M1 to M6 | 0 overflow, 0 markers, signals on M2 to M6 | R12 |
+| Top sign-off, every check | SIGNOFF PASS | SIGNOFF PASS, 29 checks with the lock compared, recorded in `runs/signoff.csv` | T21 |
+| Top setup and hold, every mode, SS, TT and FF | 0 ps or better | setup +60.4 ps (SS), hold +8.1 ps (FF) | T21 |
+| Top clock-pin slew | 60 ps at TT | 27.3 ps (sign-off `clocks`) | T21 |
+| Slew at every pin, the partitions' input pins and the ports included | 320 ps, kept 10% inside at 288 ps | 0 pins over 288 ps; worst 282.5 ps at `u_partition3/scan_in[22]` (SS) (sign-off `electrical`); worst in the partition 236.1 ps | T21, R12 |
+| Top outline | about 1.2:1, wider than tall, channels at most 10 um, at most 90,000 um2 (goal) | 320.976 x 278.100 um, 1.15:1, 9.5 um channels, 45 um spine, 89,263 um2 | T21 |
+| Top routing | no overflow, no DRC marker, M1 to M7, M8 and M9 for power | 0 overflow, 0 markers | T21 |
+| Top static IR drop at full load, and in shift mode | 2% of the slice's 3% | 1.590% (sign-off, VSS); 0.595% in shift mode (own script) | T21 |
+| Slice static IR drop at 1.25 times the larger power | 3% | 2.41% functional (VSS), from sign-off's two drops at full load; 0.736% in shift mode (own script) | R12 and T21 |
+| Skew across the hierarchy | 100 ps | 81.9 ps at SS, 57.9 ps at FF (own script, slice flat) | T21 with R12 |
+| Partitions' `clk` pins, earliest to latest copy | about 10 ps | 11.6 ps at SS, 9.7 ps at FF (sessions of one corner on T21's final database) | T21 |
+| Shift group separation at the flops, SS and FF | at least 1.6 ns | 1.858 ns at SS (groups 3-4), 1.914 ns at FF (groups 4-0) (own script) | T21 with R12 |
+| Flat timing across the hierarchy, every mode, SS and FF | 0 ps or better | worst setup +60.4 ps (func, SS), equal to sign-off's; worst hold +1.3 ps (shift, FF, `scan_in[31]` into `u_partition0`), +8.1 ps in the other modes (own script) | T21 with R12 |
+| Cells | about 112,000 placed (24,000 a partition, 16,000 top) | 54,537 a partition and 12,652 at the top, 230,800 in all | R12, T21 |
+| SLVT share | at most 28% at each level | 0.02% partition (11 cells), 0.06% top (7 cells) | R12, T21 |
+| Scan chains | at most 400 flops | 24 a partition, 10 at the top, longest 374; the scan shift simulation passes on all 106 chains | R12, T21 |
+| Mutants | 26 of 30, 14 of 20 in control | top 28 of 30 and 19 of 20, partition 29 of 30 and 16 of 20 | sign-off `mutants`, R12 and T21 |
+| Coverage | 90% of lines and branches | 100% lines, 100% branches at both levels | sign-off `coverage`, R12 and T21 |
+| BIST in gate simulation on the final netlists | pass | pass at both levels (sign-off `gatesim`) | R12, T21 |
+| Reset and SRAM pin checks | pass | four-state reset check and SRAM pin checks pass | R12, T21 |
 
 ### Margins by corner
 
@@ -67,10 +66,10 @@ Worst slack of each level over every mode, from sign-off, and the drop against e
 
 | Level | Setup SS | Setup TT | Setup FF | Hold SS | Hold TT | Hold FF | IR, functional | IR, shift x 1.25 |
 |---|---|---|---|---|---|---|---|---|
-| Partition (R9) | +130.2 | +225.3 | +264.1 | +28.7 | +15.2 | +8.1 | 0.34% of 0.4% | 0.14% of 0.4% |
-| Top (T15) | +30.9 | +125.2 | +174.3 | +11.8 | +16.5 | +8.1 | 1.57% of 2.0% | 0.59% of 2.0% |
+| Partition (R12) | +113.8 | +245.8 | +267.0 | +28.7 | +15.1 | +8.0 | 0.336% of 0.4% | 0.142% of 0.4% |
+| Top (T21) | +60.4 | +149.7 | +195.1 | +20.6 | +14.0 | +8.1 | 1.590% of 2.0% | 0.595% of 2.0% |
 
-Slack in ps. Hold at FF has the ECO's 8 ps margin at both levels and nothing more. The top's worst setup path, `in_label[0]` to `label[0]_reg`, runs through six hold pads that leave it +41.4 ps of hold at FF, so about 30 ps of its setup margin is given to hold by the flow's hold repair, which was left as it is. Skew has 23 ps to spare across the slice at SS and 39 ps inside a partition, and the closest pair of shift groups is 234 ps clear of the 1.6 ns.
+Slack in ps. Hold at FF has the ECO's 8 ps margin at both levels and nothing more. The top's worst setup paths at SS run from the `in_label` ports to the label registers, through the flow's hold pads. Those registers are clocked about 41 ps after the port budgets' reference register at FF, and the ECO's trim found every pad but one needed at some corner. The slice's functional drop at 1.25 times full load leaves 0.59 points of the 3%.
 
 ## Open
 
@@ -83,10 +82,12 @@ Also left open:
 - The partitions' timing views hold one table for early and late delays, so they time hold out of a partition too long. The top's flow constraints derate the partitions' early arcs to 0.83, and the flat timing check stands as the check of the boundary hold, since sign-off reads the views as they are.
 - The top's clock stage strengthens the drivers of nets into two or more partitions by rule (`flow/firn_ddm/clock.tcl`), because `repair_design` left those nets alone. The likely cause was the missing slew limit at the partitions' input pins: with the limit of release 1.1 the repair reports 356 slew violations at the top's global placement. The rule was kept. T16, a trial built without it, passed sign-off's `slack` and `electrical` checks and failed only on the clock slew that T17's change addresses, so the rule may no longer be needed, but no build without the rule and with that change was made.
 - The flow has no clock-slew check of its own. T14's clock-slew miss at one leaf and T16's at the run synchronizer were found only by sign-off, and the clock stage's split of nets wider than 60 um is a rule drawn from those two nets (`runs/release_1_1.rst`).
-- The slice skew in `clk` is 77.1 ps at SS against 100 ps, from the earliest pin in `u_partition0` to the block queue SRAM of `u_partition3`, whose tree starts 36 ps later than `u_partition0`'s. The spread of the partitions' insertion delays comes from the top's tree and was not reduced.
-- The top's worst setup path at SS carries about 30 ps more hold padding than it needs (Margins by corner). The flow's hold repair was left as it is.
-- The ECO repairs slew up to the 320 ps limit and keeps no margin, so the slew at the `scan_out` ports lands anywhere below it: 305.2 ps in T15, 319.7 ps in the trial T17.
-- The sign-off command's lock comparison is N/A in a clone outside the project's working folder, so the release run did not compare the limits. `signoff lock`, run from the working folder on the same files, passes.
+- The slice skew in `clk` is 81.9 ps at SS against 100 ps. The four partitions' trees now start within 11.6 ps of each other at SS, but the top's registers start about 27 ps ahead of the earliest partition pin. The clock stage chooses its balance buffers on global-route arrivals, where one late top sink held the spread, and it stopped at two buffers (`runs/release_1_2.rst`).
+- The four partitions' `clk` pins lie 11.6 ps apart at SS and 9.7 ps at FF once routed, against 1.7 ps on placement estimates. The branches' detailed routes are not matched.
+- The label registers are clocked about 41 ps after the port budgets' reference register at FF, so the `in_label` paths keep their hold pads (five on `in_label[0]`) and are the top's worst setup paths at SS (+60.4 ps). Clocking those registers earlier would return that margin, and was not tried. T18's overshoot of about 30 ps of padding was not seen again, and its cause was not established.
+- The worst pin slew is 282.5 ps, 5.5 ps inside the 288 ps limit, because the ECO repairs up to that limit and keeps nothing below it.
+- The partition's setup at SS fell from +130.3 ps to +113.8 ps between R10 and R12. The only change to its inputs is the 288 ps slew limit, which the placement and route stages repair to, and the new worst path (`u_write_arbiter.turn[0]_reg` to `outq_write_data[25]_reg`) was not studied.
+- The flat check's shift hold at FF is +1.3 ps, from `scan_in[31]` into `u_partition0`. The flat sessions take sign-off's port budgets, and sign-off counts those of `shift_clk1` to `shift_clk4` from the clock's edge, because their registers lie only in the partitions' views. The path passes in both, with less margin in the flat slice than the ECO's 8 ps.
 - Every timing figure that crosses an SRAM, and every power and IR figure, rests on typical-only SRAM views and is an estimate.
 
 ## RTL freeze

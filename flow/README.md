@@ -56,7 +56,7 @@ Synthesis maps for delay at the SS corner with a 1000 ps target. The logic is ma
 
 The floorplan stage swaps every `DFFHQN` flop for `SDFHx1_ASAP7_75t_L` (and a `DFFLQN` for `SDFLx1`), keeping its name and nets and tying `SE` to `scan_en`. Flops whose names match `scan_plain` stay plain: the shift ring (`*shift_ring*`) and the first stage of each synchronizer (`meta_q` in `sync_2ff`). A synchronizer's first stage is therefore never in a chain.
 
-After global placement the flops are cut into vertical strips of equal count, one chain a strip. A chain runs up the west half of its strip and down the east half, so that both its ends lie near the port edge, and a `BUFx2` drives its `scan_out` port. Chains must hold at most 400 flops and lie in one clock group. A partition has 24 chains, of at most 374 flops for the RTL as it stands, and the top's own 2,186 scan flops form 10 chains of at most 219. At the top, the partitions' chains pass through to `scan_in[105:10]` and `scan_out[105:10]` without inversion between the top ports and the partition ports.
+After global placement the flops are cut into vertical strips of equal count, one chain a strip. A chain runs up the west half of its strip and down the east half, so that both its ends lie near the port edge, and a `BUFx2` drives its `scan_out` port. Chains must hold at most 400 flops and lie in one clock group. A partition has 24 chains, of at most 374 flops for the RTL as it stands, and the top's own 2,186 scan flops form 10 chains of at most 219. At the top, the partitions' chains pass through to `scan_in[105:10]` and `scan_out[105:10]` without inversion between the top ports and the partition ports. The top's floorplan puts a `BUFx4f` between each partition's `scan_out` pin and its port. The timing-driven global placement keeps its own repair's changes, which rebuffer those long routes as the repair sees fit, and in T21 it replaced 50 of the 96 with buffers of its own.
 
 `build/LEVEL/scan_chains.txt` describes the chains for hand-off, and the floorplan check compares it with the chains that it traces. A `chain` line gives the ports, the group and the length, and the flops follow in shift order, first flop next to `scan_in`. Because `SDFHx1` has only `QN`, a chain inverts at every flop: a flop marked `inverted` holds the inverse of the bit that entered at `scan_in`, and `output inverted` means the bit leaves `scan_out` inverted.
 
@@ -148,7 +148,7 @@ Setup is repaired first, then hold with a 10 ps margin at both corners. Because 
 
 ### Top clock tree
 
-The top builds its clock in `flow/firn_ddm/clock.tcl`, where `clk` enters in the north channel and reaches the five group multiplexers at the middle of the spine's south edge. The tree builder only builds the trees of `core_clk` (group 0, the top's registers and the sign SRAMs) and `test_clk` (the shift ring). Given the whole `clk` network, it balanced the multiplexers' one-sink outputs to the partitions against latencies that the partitions' views do not state, and inserted 1,434 delay buffers. With its default obstruction handling, it put the leaf buffers of the spine's registers in the east channel, 70 um from their sinks, so the top builds the trees with `-no_obstruction_aware`.
+The top builds its clock in `flow/firn_ddm/clock.tcl`, where `clk` enters in the north channel and reaches the five group multiplexers in the spine. The tree builder only builds the trees of `core_clk` (group 0, the top's registers and the sign SRAMs) and `test_clk` (the shift ring). Given the whole `clk` network, it balanced the multiplexers' one-sink outputs to the partitions against latencies that the partitions' views do not state, and inserted 1,434 delay buffers. With its default obstruction handling, it put the leaf buffers of the spine's registers in the east channel, 70 um from their sinks, so the top builds the trees with `-no_obstruction_aware`.
 
 The script then places its own buffers:
 
@@ -156,6 +156,8 @@ The script then places its own buffers:
 |---|---|
 | `clk`, from the port down the north channel | three `BUFx12f`, evenly spaced |
 | each multiplexer output to a partition's `clk` pin | one `BUFx12f` at the multiplexer, one 3 um from the pin |
+
+The four partitions' multiplexers are moved to the middle of the four partitions' `clk` pins before their branches are buffered, and every branch starts there. Left where the placer put them, the multiplexers sat 23 um south of that point and every branch started at a buffer 27 um west of it, so the east branches ran about 55 um longer, and in T18 `u_partition3`'s tree started 27.7 ps after `u_partition0`'s at SS. The release build T21 read the four `clk` pins within 11.6 ps at SS and 9.7 ps at FF on extracted wires.
 | `core_clk`, at its root | `BUFx4` balance buffers, one at a time, while the slice's spread of clock arrivals falls at SS or FF, judged on global-route parasitics |
 
 After the tree is built, any sink of a `test_clk` leaf more than 40 um from its buffer moves to a new `BUFx12f` at the far sinks' center. The ring's input synchronizers start by the test pins at the south edge and end at the ring in the spine, and one leaf across that span reached 109 ps of clock-pin slew at TT.
@@ -172,7 +174,7 @@ Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed a
 
 ### ECO stage
 
-The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally.
+The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. At the top, the first pass also takes off the flow's hold pads (`hold` followed by a number) on the paths from the `in_*` ports that no corner needs. Each corner's session lists those pads with their delay and the worst hold slack of every endpoint behind them, and a pad goes only if every such endpoint keeps 14 ps (the 8 ps margin and 6 ps for the wires that change) at SS, TT and FF after it. In T21 one of the 270 pads went (`hold4654`). The rest are needed, because the label registers are clocked about 41 ps after the port budgets' reference register at FF. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally.
 
 That is one pass. The stage runs passes until one finds nothing to repair: pass N reads the result of pass N-1 (`5_eco_p(N-1).odb`, or `5_route.odb` for the first), extracts it and times it again at each corner in its own session, and writes `5_eco_pN.odb` only if it changed something. `eco_result.txt` holds each pass's result (`changed`, `converged` or `unconverged`). After `eco_max_passes` passes (3) that repaired, one more pass only counts what is left and the stage goes on with the last result. The stage copies the last result to `5_eco.odb`, which the final stage reads. The passes exist because inside a pass the pads' new wires are judged on placement estimates: in run T12 the second round read a padded shift path into `u_partition1` as met that the final extraction found 15.4 ps short at FF.
 

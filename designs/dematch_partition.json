@@ -1,13 +1,13 @@
 {
   "top": "dematch_partition",
   "files": [
+    "rtl/common/check_enable.sv",
     "rtl/sram/bist_collar.sv",
     "rtl/sram/sram_blockq.sv",
     "rtl/sram/sram_outq.sv",
     "rtl/sram/sram_table.sv",
     "rtl/partition/dematch_booth_encoder.sv",
     "rtl/partition/dematch_carry_save_multiplier.sv",
-    "rtl/partition/dematch_check_enable.sv",
     "rtl/partition/dematch_engine.sv",
     "rtl/partition/dematch_partition.sv",
     "rtl/partition/dematch_prefix_adder.sv",

@@ -1,6 +1,7 @@
 {
   "top": "firn_ddm",
   "files": [
+    "rtl/common/check_enable.sv",
     "rtl/common/clock_buf.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sync_2ff.sv",
@@ -11,7 +12,6 @@
     "rtl/sram/sram_table.sv",
     "rtl/partition/dematch_booth_encoder.sv",
     "rtl/partition/dematch_carry_save_multiplier.sv",
-    "rtl/partition/dematch_check_enable.sv",
     "rtl/partition/dematch_engine.sv",
     "rtl/partition/dematch_partition.sv",
     "rtl/partition/dematch_prefix_adder.sv",

@@ -1331,6 +1331,43 @@ class firn_ddm_bench;
         idle(1);
     end
     run_capture_queue(block_total - 1);
+    run_capture_traffic();
+  endfunction
+
+  // Give two capture pulses in full-rate traffic while records leave, go on
+  // in func mode and apply the core reset there. The outputs are undefined
+  // from the first capture edge until the reset, and every check of the
+  // design must hold throughout. The blocks after the reset must be exact.
+  function void run_capture_traffic();
+    int id;
+    longint first;
+    for (int round = 0; round < 4; round++) begin
+      id = round % (block_total - 1);
+      note($sformatf("capture pulses in traffic, round %0d", round));
+      for (int n = 0; n < 100; n++)
+        send_vector(id);
+      first = next_sample + 3;
+      for (int beat = 0; beat < 8; beat++) begin
+        if (beat == 3)
+          set_test_mode(1);
+        if (beat == 5)
+          set_test_mode(0);
+        data_beat(id, beat);
+      end
+      for (int n = 0; n < 50; n++)
+        send_vector(id);
+      idle(100 * round);
+      drop_records_after(first - 1);
+      add_quiet(first, next_sample + 3);
+      bist_quiet.push_back('{first, next_sample + 3});
+      core_reset(4);
+      for (int i = 0; i < 32; i++)
+        table_known[i] = 0;
+      junk_beat();
+      junk_beat();
+    end
+    for (int n = 0; n < 16; n++)
+      send_vector(n % (block_total - 1));
   endfunction
 
   // Read results in capture mode, where the output queue returns the word on

@@ -6,6 +6,7 @@ module outq_margin #(
 ) (
   input logic                 clk,
   input logic                 rst,
+  input logic                 test_mode,
   input logic [ENGINES-1:0]   start,
   input logic [3:0]           start_region,
   input logic [ENGINES-1:0]   push_valid,
@@ -37,6 +38,7 @@ module outq_margin #(
   longint pushed [16];
   longint tail_cycle [16];
   bit     granted = 0;
+  bit     held = 0;
   int     granted_engine;
   int     words = 0;
   int     late = 0;
@@ -79,11 +81,17 @@ module outq_margin #(
     end
   endfunction
 
+  // Stop at the first edge in test mode until the next reset in func mode,
+  // because a capture or a scan load leaves the partition's state undefined
   always @(posedge clk) begin
     cycle++;
+    if (test_mode)
+      held = 1;
+    else if (rst)
+      held = 0;
     if (rst) begin
       clear();
-    end else begin
+    end else if (!held) begin
       // Count the blocks of each region, so that a word and its read meet by block
       for (int e = 0; e < ENGINES; e++)
         if (start[e])
@@ -163,6 +171,7 @@ endmodule
 bind dematch_partition outq_margin u_outq_margin (
   .clk          (clk),
   .rst          (rst_shared),
+  .test_mode    (test_mode),
   .start        (start),
   .start_region (start_region),
   .push_valid   (push_valid),

@@ -3,6 +3,7 @@
 module dematch_engine (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
   input  logic [1:0]  phase,
 
   // Block start
@@ -51,13 +52,14 @@ module dematch_engine (
   output logic        tail_misfit
 );
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // -------------------------------------------------------------------------

@@ -185,6 +185,7 @@ module dematch_partition #(
   ) u_scheduler (
     .clk                  (clk),
     .rst                  (rst_shared),
+    .test_mode            (test_mode),
     .blk_valid            (blk_valid_port),
     .blk_last             (blk_last_port),
     .blk_data             (blk_data_port),
@@ -266,6 +267,7 @@ module dematch_partition #(
     dematch_engine u_engine (
       .clk                  (clk),
       .rst                  (rst_engine[e]),
+      .test_mode            (test_mode),
       .phase                (phase),
       .start                (start[e]),
       .start_prefix         (start_prefix),
@@ -307,6 +309,7 @@ module dematch_partition #(
     dematch_tail u_tail (
       .clk           (clk),
       .rst           (rst_engine[e]),
+      .test_mode     (test_mode),
       .start         (tail_start[e]),
       .range_value   (end_range),
       .window        (end_window),
@@ -371,6 +374,7 @@ module dematch_partition #(
   ) u_write_arbiter (
     .clk           (clk),
     .rst           (rst_shared),
+    .test_mode     (test_mode),
     .push_valid    (push_valid),
     .push_address  (push_address),
     .push_data     (push_data),
@@ -413,6 +417,7 @@ module dematch_partition #(
   ) u_result (
     .clk          (clk),
     .rst          (rst_shared),
+    .test_mode    (test_mode),
     .request      (res_req_port),
     .read_enable  (outq_read_enable),
     .read_address (outq_read_address),
@@ -454,13 +459,14 @@ module dematch_partition #(
     end
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst_shared),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst_shared),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   always_ff @(posedge clk) begin

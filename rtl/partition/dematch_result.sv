@@ -5,6 +5,7 @@ module dematch_result #(
 ) (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   test_mode,
 
   // Request, from the port register
   input  logic                   request,
@@ -201,13 +202,14 @@ module dematch_result #(
     data_misfit <= tag_misfit;
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // Check that the one-hot copy follows the read region

@@ -5,6 +5,7 @@ module dematch_scheduler #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   // Port registers
   input  logic                  blk_valid,
@@ -184,13 +185,14 @@ module dematch_scheduler #(
     assign start[e] = staged && (staged_engine == EW'(e)) && (phase == staged_context);
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // Check that a block waits at most one turn for its phase, and that the

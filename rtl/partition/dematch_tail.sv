@@ -3,6 +3,7 @@
 module dematch_tail (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_mode,
 
   // End state, held by the engine until its next block ends, except the
   // partial word, which is taken here in the cycle before start
@@ -207,13 +208,14 @@ module dematch_tail (
     end
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // Check that a carry out of the window has an open run to reach

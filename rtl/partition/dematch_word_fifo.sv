@@ -6,6 +6,7 @@ module dematch_word_fifo #(
 ) (
   input  logic                       clk,
   input  logic                       rst,
+  input  logic                       test_mode,
   input  logic                       push,
   input  logic [WIDTH-1:0]           push_data,
   input  logic                       pop,
@@ -49,13 +50,14 @@ module dematch_word_fifo #(
     end
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // Check overflow and underflow

@@ -6,6 +6,7 @@ module dematch_write_arbiter #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  test_mode,
 
   // Completed words from the engines
   input  logic [ENGINES-1:0]    push_valid,
@@ -40,6 +41,7 @@ module dematch_write_arbiter #(
     ) u_fifo (
       .clk       (clk),
       .rst       (rst),
+      .test_mode (test_mode),
       .push      (push_valid[e]),
       .push_data ({push_address[6*e+:6], push_data[64*e+:64]}),
       .pop       (fifo_pop[e]),
@@ -157,13 +159,14 @@ module dematch_write_arbiter #(
     end
   end
 
-  // Hold the checks until a reset has acted
+  // Hold the checks outside func mode and until a reset has acted
   logic checks_on;
 
-  dematch_check_enable u_check_enable (
-    .clk    (clk),
-    .rst    (rst),
-    .enable (checks_on)
+  check_enable u_check_enable (
+    .clk       (clk),
+    .rst       (rst),
+    .test_mode (test_mode),
+    .enable    (checks_on)
   );
 
   // Check that tails never overlap and that no word is dropped

@@ -3,6 +3,7 @@
 module dealer (
     input  logic              clk,
     input  logic              rst,
+    input  logic              test_mode,
     input  logic              data_beat,
     input  logic [31:0]       label,
     input  logic [4:0]        profile,
@@ -118,6 +119,16 @@ module dealer (
         end
     end
 
+    // Hold the checks outside func mode and until a reset has acted
+    logic checks_on;
+
+    check_enable u_check_enable (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .enable    (checks_on)
+    );
+
     // Drive the block words from one register set per partition
     for (genvar g = 0; g < 4; g++) begin : g_port
         logic selected;
@@ -142,7 +153,7 @@ module dealer (
         end
 
         // Check one item per cycle on the path
-        assert property (@(posedge clk) disable iff (rst) !(blk_valid_q[g] && cfg_valid_q));
+        assert property (@(posedge clk) disable iff (rst || !checks_on) !(blk_valid_q[g] && cfg_valid_q));
     end
 
     // Broadcast the table write to every partition

@@ -170,6 +170,7 @@ module firn_ddm (
     schedule u_schedule (
         .clk         (core_clk),
         .rst         (rst),
+        .test_mode   (test_mode),
         .write_entry (write_entry),
         .set_length  (set_length),
         .restart     (restart),
@@ -183,6 +184,7 @@ module firn_ddm (
     dealer u_dealer (
         .clk             (core_clk),
         .rst             (rst),
+        .test_mode       (test_mode),
         .data_beat       (data_beat),
         .label           (label),
         .profile         (profile),
@@ -225,6 +227,7 @@ module firn_ddm (
     merge u_merge (
         .clk           (core_clk),
         .rst           (rst),
+        .test_mode     (test_mode),
         .delayed_data  (delayed_data),
         .delayed_last  (delayed_last),
         .delayed_sign  (delayed_sign),
@@ -243,6 +246,7 @@ module firn_ddm (
     output_stage u_output (
         .clk           (core_clk),
         .rst           (rst),
+        .test_mode     (test_mode),
         .record_start  (record_start),
         .record_k      (record_k),
         .record_misfit (record_misfit),
@@ -366,9 +370,19 @@ module firn_ddm (
     // Tie off the top chains, scan insertion connects them
     assign scan_out[9:0] = 10'd0;
 
+    // Hold the checks outside func mode and until a reset has acted
+    logic checks_on;
+
+    check_enable u_check_enable (
+        .clk       (core_clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .enable    (checks_on)
+    );
+
     // Check that each request goes to the partition that took the block
     // A block's last word leaves the dealer 537 cycles before its request.
-    assert property (@(posedge core_clk) disable iff (rst)
+    assert property (@(posedge core_clk) disable iff (rst || !checks_on)
         (res_req == 4'd0) || ($past(dealt_last, 537) && (res_req == 4'(1 << $past(dealt_partition, 537)))));
 
 endmodule

@@ -3,6 +3,7 @@
 module merge (
     input  logic              clk,
     input  logic              rst,
+    input  logic              test_mode,
     input  logic              delayed_data,
     input  logic              delayed_last,
     input  logic [15:0]       delayed_sign,
@@ -110,17 +111,27 @@ module merge (
     assign data_words = data_words_q;
     assign sign_words = sign_words_q;
 
+    // Hold the checks outside func mode and until a reset has acted
+    logic checks_on;
+
+    check_enable u_check_enable (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .enable    (checks_on)
+    );
+
     // Check that the requested partition answers, and only it
     // A partition takes its reset three cycles after the top, so it can end a
     // response just after a short reset. Those words are ignored, and the
     // check waits three cycles after every reset.
     for (genvar g = 0; g < 4; g++) begin : g_check
-        assert property (@(posedge clk) disable iff (rst)
+        assert property (@(posedge clk) disable iff (rst || !checks_on)
             $past(rst, 1) || $past(rst, 2) || $past(rst, 3) || !res_valid_q[g]
             || ((take_q == 2'(g)) && (event_q[8:5] != 4'd0)));
     end
 
-    assert property (@(posedge clk) disable iff (rst)
+    assert property (@(posedge clk) disable iff (rst || !checks_on)
         (event_q[8:5] == 4'd0) || res_valid_q[take_q]);
 
 endmodule

@@ -3,6 +3,7 @@
 module schedule (
     input  logic       clk,
     input  logic       rst,
+    input  logic       test_mode,
     input  logic       write_entry,
     input  logic       set_length,
     input  logic       restart,
@@ -49,7 +50,17 @@ module schedule (
 
     assign profile = entry_q[pointer_q];
 
+    // Hold the checks outside func mode and until a reset has acted
+    logic checks_on;
+
+    check_enable u_check_enable (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .enable    (checks_on)
+    );
+
     // Check that a restart never meets a block step
-    assert property (@(posedge clk) disable iff (rst) !(restart && step));
+    assert property (@(posedge clk) disable iff (rst || !checks_on) !(restart && step));
 
 endmodule

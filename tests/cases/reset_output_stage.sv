@@ -3,6 +3,7 @@
 module output_stage (
     input  logic              clk,
     input  logic              rst,
+    input  logic              test_mode,
     input  logic              record_start,
     input  logic [7:0]        record_k,
     input  logic              record_misfit,
@@ -90,7 +91,17 @@ module output_stage (
     assign out_misfit = out_misfit_q;
     assign out_data = out_data_q;
 
+    // Hold the checks outside func mode and until a reset has acted
+    logic checks_on;
+
+    check_enable u_check_enable (
+        .clk       (clk),
+        .rst       (rst),
+        .test_mode (test_mode),
+        .enable    (checks_on)
+    );
+
     // Check that records never overlap
-    assert property (@(posedge clk) disable iff (rst) !(record_start && busy_q));
+    assert property (@(posedge clk) disable iff (rst || !checks_on) !(record_start && busy_q));
 
 endmodule

@@ -1,8 +1,9 @@
-// Assertion enable after reset
+// Assertion enable
 
-module dematch_check_enable (
+module check_enable (
   input  logic clk,
   input  logic rst,
+  input  logic test_mode,
   output logic enable
 );
 
@@ -11,8 +12,14 @@ module dematch_check_enable (
   logic [1:0] reset_cycles = 2'd0;
   logic       enable_q = 1'b0;
 
+  // Drop the enable at any edge in test mode. A capture or a scan load leaves
+  // the unit's state undefined, and the SRAMs pass their write data, so the
+  // checks wait for the next reset in func mode.
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (test_mode) begin
+      reset_cycles <= 2'd0;
+      enable_q <= 1'b0;
+    end else if (!rst) begin
       reset_cycles <= 2'd0;
     end else if (reset_cycles != 2'd3) begin
       reset_cycles <= reset_cycles + 2'd1;
@@ -21,6 +28,6 @@ module dematch_check_enable (
     end
   end
 
-  assign enable = enable_q;
+  assign enable = enable_q & ~test_mode;
 
 endmodule

@@ -175,6 +175,7 @@ ci-top:
 	@scripts/timed "SRAM pin checks and their failing copies" $(MAKE) --no-print-directory sram-pins sram-pins-demo
 	@scripts/timed "output queue margins and their failing copy" $(MAKE) --no-print-directory outq-margin outq-margin-demo
 	@scripts/timed "flat timing on a spoiled reference line" $(MAKE) --no-print-directory checks-reference-demo
+	@scripts/timed "bump feed points on a spoiled table" $(MAKE) --no-print-directory bump-sources-demo
 	@scripts/timed "top synthesis" $(MAKE) --no-print-directory firn_ddm-synth
 	@scripts/timed "early sign-off, top" \
 	  signoff run signoff/firn_ddm.toml -j 4 --early build/firn_ddm/1_synth.v --out build/signoff-ci/top-early
@@ -230,6 +231,14 @@ signoff: build/signoff/dematch_partition.status build/signoff/firn_ddm.status
 
 # The top's bump feed points in signoff/firn_ddm.toml follow its layout: check them before the long run
 SIGNOFF_PRECHECK_firn_ddm := openroad -python -exit signoff/bump_sources.py --check build/firn_ddm/6_final.odb signoff/firn_ddm.toml
+
+# Stop the feed point script on a line inside its table, before it reads a layout
+.PHONY: bump-sources-demo
+bump-sources-demo:
+	@mkdir -p build/ci; cp tests/cases/bump_table_stray.toml build/ci/bump_table_stray.toml
+	scripts/checks/expect_fail.sh "found 'corner = \"SS\"' where the generated table" \
+	  openroad -python -exit signoff/bump_sources.py build/ci/none.odb build/ci/bump_table_stray.toml
+	cmp tests/cases/bump_table_stray.toml build/ci/bump_table_stray.toml
 
 define signoff_rules
 signoff-$(1): build/signoff/$(1).status

@@ -1,11 +1,13 @@
 # Bump feed points for the top's IR check
 
 import argparse
+import re
 import sys
 
 import odb
 
 MARKER = "# Bump feed points, written by signoff/bump_sources.py from the top's layout"
+POINT = r'  \["\w+", -?[0-9.]+, -?[0-9.]+\],'
 
 parser = argparse.ArgumentParser()
 parser.add_argument("odb_file")
@@ -15,6 +17,28 @@ parser.add_argument("--pitch", type=float, default=50.0)
 parser.add_argument("--pad", type=float, default=16.0)
 parser.add_argument("--check", action="store_true", help="compare the table with the layout and write nothing")
 args = parser.parse_args()
+
+# Find the generated table, and stop on any line inside it that this script did not write
+with open(args.toml_file) as source:
+    text = source.read().split("\n")
+start = len(text)
+end = len(text)
+if MARKER in text:
+    start = text.index(MARKER)
+    index = start + 1
+    expected = ["[power]", "sources.VDD = [", None, "]", "sources.VSS = [", None, "]"]
+    for line in expected:
+        if line is None:
+            while index < len(text) and re.fullmatch(POINT, text[index]):
+                index += 1
+            continue
+        if index >= len(text) or text[index] != line:
+            found = text[index] if index < len(text) else "the end of the file"
+            sys.exit(f"{args.toml_file}:{index + 1}: found {found!r} where the generated table has {line!r}; "
+                     "move other lines ahead of the marker")
+        index += 1
+    end = index
+table = text[start:end]
 
 # Read the top's layout
 database = odb.dbDatabase.create()
@@ -63,12 +87,6 @@ for row in range(rows):
         if found == 0:
             sys.exit(f"no {name} strap on {args.layer} under the bump at ({x / units:.1f}, {y / units:.1f}) um")
 
-# Replace the generated table at the end of the configuration
-with open(args.toml_file) as source:
-    text = source.read()
-table = text[text.index(MARKER):] if MARKER in text else ""
-if MARKER in text:
-    text = text[: text.index(MARKER)]
 lines = [MARKER, "[power]"]
 for name, where in points.items():
     lines.append(f"sources.{name} = [")
@@ -78,10 +96,18 @@ for name, where in points.items():
 
 # Compare only, so that a sign-off run never starts with feed points of another layout
 if args.check:
-    if table.rstrip("\n") != "\n".join(lines):
+    if table != lines:
         sys.exit(f"{args.toml_file}: the bump feed points do not match {args.odb_file}; run signoff/bump_sources.py again")
     print(f"{args.toml_file}: the bump feed points match {args.odb_file}")
     sys.exit(0)
+
+# Write the new table in place of the old one, and keep every other line
+if start == len(text):
+    while text and text[-1] == "":
+        text.pop()
+    text += ["", *lines, ""]
+else:
+    text[start:end] = lines
 with open(args.toml_file, "w") as target:
-    target.write(text.rstrip("\n") + "\n\n" + "\n".join(lines) + "\n")
+    target.write("\n".join(text))
 print(f"wrote {args.toml_file}")

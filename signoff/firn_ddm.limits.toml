@@ -74,6 +74,11 @@ load_ff = 5.0
 figure = "bench_amplitudes_per_cycle"
 min = 16.0
 
+# End-to-end latency, fixed and at most 600 cycles
+[[goal]]
+figure = "bench_latency_cycles"
+max = 600
+
 # Outline from four partitions at 54% utilization, channels of at most
 # 10 um and the 45 um spine that the sign SRAMs set, rounded up
 [[goal]]

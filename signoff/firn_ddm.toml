@@ -112,6 +112,12 @@ hold = { scan_en = 0 }
 stage = "layout"
 reason = "the chains are stitched by location after placement, and the scan ports are tied off until then"
 
+# Fixed latency L from doc/interface.rst, measured by the workload run on every record
+[[goal]]
+figure = "bench_latency_cycles"
+min = 550
+max = 550
+
 # Bump feed points, written by signoff/bump_sources.py from the top's layout
 [power]
 sources.VDD = [

@@ -4,10 +4,10 @@ CHECK_CORNERS := SS FF
 CHECK_MODES := func shift capture bist
 CHECK_PYTHON := python3 scripts/checks
 
-.PHONY: checks checks-timing checks-skew checks-separation checks-utilization checks-ir \
-  checks-demo checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo
+.PHONY: checks checks-timing checks-skew checks-separation checks-static checks-utilization checks-ir \
+  checks-demo checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-static-demo checks-utilization-demo checks-ir-demo
 
-checks: checks-timing checks-skew checks-separation checks-utilization checks-ir
+checks: checks-timing checks-skew checks-separation checks-static checks-utilization checks-ir
 
 # Flat sessions, one for each corner and mode. FLAT_LEVEL=dematch_partition
 # times the partition alone, and FLAT_TOP_SPEF= leaves the top's clocks ideal.
@@ -73,6 +73,16 @@ checks-separation: $(call flat_sessions,shift)
 checks-separation-demo: $(call flat_sessions,shift)
 	scripts/checks/expect_fail.sh '^1-2 .*FAIL' $(CHECK_PYTHON)/group_separation.py --sessions $(FLAT) --min-separation 2500
 
+# Settling delay of test_mode and scan_en at SS, against the flow's bound on
+# them, which doc/test.rst doubles for the tester's wait
+STATIC_SETTLE_LIMIT := 5000
+
+checks-static: $(FLAT)/SS_func/done
+	$(CHECK_PYTHON)/static_settle.py --sessions $(FLAT) --limit $(STATIC_SETTLE_LIMIT)
+
+checks-static-demo: $(FLAT)/SS_func/done
+	scripts/checks/expect_fail.sh '^u_partition0 +scan_enable .*FAIL' $(CHECK_PYTHON)/static_settle.py --sessions $(FLAT) --limit 100
+
 # Utilization and SLVT share of each level
 # The partition's core is sized for 54% from the measured growth, and the final layout must stay within a point of it
 UTILIZATION_TARGET_dematch_partition := 54
@@ -100,4 +110,4 @@ checks-ir:
 checks-ir-demo:
 	scripts/checks/expect_fail.sh '^VDD .*FAIL' $(CHECK_PYTHON)/shift_ir.py dematch_partition --limit 0.01 --out build/checks/ir-demo
 
-checks-demo: checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-utilization-demo checks-ir-demo
+checks-demo: checks-reference-demo checks-timing-demo checks-skew-demo checks-separation-demo checks-static-demo checks-utilization-demo checks-ir-demo

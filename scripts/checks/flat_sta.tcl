@@ -251,6 +251,42 @@ foreach pin [lsort -unique $clock_pins] {
 close $table
 progress "listed the clock arrival at [llength [lsort -unique $clock_pins]] clock pins"
 
+# List the settling delay from test_mode and scan_en to every scan enable pin
+# and group multiplexer select. Every mode holds both pins by case analysis, so
+# free them last, with a zero input delay from the clk edge.
+if {$level eq "firn_ddm" && $mode eq "func"} {
+  set static_inputs [get_ports {test_mode scan_en}]
+  unset_case_analysis $static_inputs
+  set_input_delay -clock clk 0 $static_inputs
+  set targets {}
+  foreach instance [get_cells -hierarchical -filter "ref_name=~SDFH*"] {
+    lappend targets scan_enable "[get_full_name $instance]/SE"
+  }
+  set multiplexers [get_cells -hierarchical *u_group_mux*u_mux]
+  if {[llength $multiplexers] != 5} {
+    stop "found [llength $multiplexers] group multiplexers, not 5"
+  }
+  foreach instance $multiplexers {
+    lappend targets clock_select "[get_full_name $instance]/A2" clock_select "[get_full_name $instance]/B2"
+  }
+  set table [open $out/static_pins.tsv w]
+  puts $table "pin\tkind\tlate_ps"
+  foreach {kind name} $targets {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      stop "no pin $name"
+    }
+    set late [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {$late eq "" || ($fall ne "" && $fall > $late)} {
+      set late $fall
+    }
+    puts $table [join [list $name $kind $late] "\t"]
+  }
+  close $table
+  progress "listed the delay from test_mode and scan_en to [expr {[llength $targets] / 2}] pins"
+}
+
 set marker [open $out/done w]
 close $marker
 progress "done"

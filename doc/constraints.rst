@@ -194,7 +194,7 @@ clocks included, is driven by ``BUFx2_ASAP7_75t_L``, and every output sees
      - flow
 
 Group g takes ``scan_in`` and ``scan_out`` bits 0 to 9 for g = 0, and bits
-20g - 10 to 20g + 9 for a partition group. The tester samples the scan
+24g - 14 to 24g + 9 for a partition group. The tester samples the scan
 outputs only in shift mode. In the other modes the scan ports are still timed
 against ``clk`` so that no port is left unconstrained. Their budget there is
 100 ps, because the route from a south pin to a partition's ``scan_in`` must
@@ -453,7 +453,11 @@ after every change of the grid or the outline::
 
    openroad -python -exit signoff/bump_sources.py build/firn_ddm/6_final.odb signoff/firn_ddm.toml
 
-It places the bumps on a 50 um grid from (25, 25) um, VDD and VSS
-alternating, and puts one feed point on every M9 strap of the bump's net
-under its 16 um pad. It stops with an error if a bump has no strap of its net
-under it.
+It places the bumps on a 50 um grid centred on the outline, with the
+south-west bump, a VDD bump, at (10.5, 14.1) um, VDD and VSS alternating, and
+puts one feed point on every M9 strap of the bump's net under its 16 um pad.
+It stops with an error if a bump has no strap of its net under it. The script
+replaces only its own table, from its marker line to the end of the VSS list,
+and keeps every other line of the file, so keep your own entries ahead of the
+marker. It stops without writing on any line inside the table that it did not
+write.

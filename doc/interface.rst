@@ -264,8 +264,8 @@ the first word. Record bit j is bit j mod 64 of word j div 64:
      - zero
 
 When the block did not fit its profile (see below), its k data bits are zero
-and ``out_misfit`` is high with every word of its record. ``out_data`` and
-``out_misfit`` are zero while ``out_valid`` is low.
+and ``out_misfit`` is high with every word of its record. ``out_start``,
+``out_misfit`` and ``out_data`` are zero while ``out_valid`` is low.
 
 Records never overlap, because blocks are at least 8 cycles apart and a record
 has at most 6 words.
@@ -347,6 +347,7 @@ edge a or later has none.
 Let edge r be the first rising edge at which ``rst_n`` is sampled high again.
 Beats sampled at edges r and r + 1 are ignored. The first beat that the slice
 can accept is sampled at edge r + 2; it may be a data beat or a header beat.
+``rst_n`` may go low again at any time after edge r.
 
 ``test_rst_n`` resets only the shift clock generator. It has no effect on
 traffic, records or latency, in any mode. It is synchronized by two
@@ -372,13 +373,16 @@ completes its operations on one word before it moves to the next.
 
 1. A rising edge of ``bist_start`` clears ``bist_done`` and ``bist_fail`` and
    starts a run. Let edge b be the first edge at which ``bist_start`` is
-   sampled high. Beats sampled from edge b + 2 on are ignored, and
-   ``out_valid`` is driven low from edge b + 3. A rising edge during a run, or while
-   ``rst_n`` is low, is ignored.
+   sampled high. ``bist_done`` and ``bist_fail`` are driven low from edge
+   b + 2. Beats sampled from edge b + 2 on are ignored, and ``out_valid`` is
+   driven low from edge b + 3. A rising edge during a run, or while ``rst_n``
+   is low, is ignored. Hold ``bist_start`` low for at least two ``clk``
+   cycles before it rises, and high for at least two.
 2. The run takes at most 12,000 cycles (5,142 in this design). The data path is held in the same
    state as under ``rst_n`` throughout.
 3. At the end, ``bist_done`` rises and ``bist_fail`` shows whether any SRAM
-   failed. Let edge d be the first edge at which ``bist_done`` is high. Beats
+   failed. Let edge d be the edge from which ``bist_done`` is driven high, so
+   that you first sample it high at edge d + 1. Beats
    sampled at edges d and d + 1 are ignored, and the first beat that can be
    accepted is sampled at edge d + 2. Block numbers, pointers and the schedule
    start again as after ``rst_n``, and the composition tables hold zeros.
@@ -472,10 +476,10 @@ parked. Changed that way, they give no group a clock edge, so entering and
 leaving shift mode with no pulse on ``test_shift`` leaves every register and
 SRAM as it was. In test mode every SRAM returns on its read data the word that is present on
 its write data in the same cycle, so that logic behind an SRAM is observable
-in capture. SRAM writes still take effect in test mode. The sign delay line is
-held in two of these SRAMs, so records are defined only for blocks whose sign
-rows and result reads both fall in func mode, and ``out_*`` is otherwise
-undefined until the next core reset in func mode. A scan load clocks the SRAMs
+in capture. SRAM writes still take effect in test mode. After any clock edge
+in shift or capture mode, ``out_*`` is undefined until the next core reset in
+func mode, and records are defined only for blocks whose sign rows and result
+reads both fall in func mode. A scan load clocks the SRAMs
 with arbitrary enables, so after scan test, as after power-up, the SRAM
 contents are unknown. The chains exist only in the netlist: in the RTL
 ``scan_out`` is tied low, and ``out_*`` and ``bist_*`` are undefined in shift

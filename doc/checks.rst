@@ -2,10 +2,11 @@ Project checks
 ==============
 
 The sign-off command times each level on its own and checks the power grid
-at workload power. Five scripts of the project cover what it does not
+at workload power. Six scripts of the project cover what it does not
 measure: timing across the hierarchy with both levels flat, clock skew per
-level and over the slice, the separation of the shift groups, utilization
-with the SLVT share, and the IR drop in shift mode. They read the final
+level and over the slice, the separation of the shift groups, the settling
+delay of the static test pins, utilization with the SLVT share, and the IR
+drop in shift mode. They read the final
 layouts of both levels (``build/LEVEL/6_final.*``), print their progress and
 figures, and end with ``PASS`` or ``FAIL``. A check exits with 1 when a
 figure misses its limit and with 2 when an input is missing or cannot be
@@ -32,6 +33,10 @@ You run the checks through make from the repository root.
    * - ``make checks-separation``
      - separation of adjacent shift groups in shift mode
      - seconds, after the shift sessions
+   * - ``make checks-static``
+     - delay from ``test_mode`` and ``scan_en`` to every scan enable and
+       group multiplexer select at SS
+     - seconds, after the func session at SS
    * - ``make checks-utilization``
      - utilization and threshold flavours of both levels
      - 5 seconds
@@ -136,6 +141,21 @@ where the earliest latency is the early arrival and the latest is the late
 arrival. The group after 4 is group 0 of the next rotation, at the same
 offset. Every pair (0-1, 1-2, 2-3, 3-4 and 4-0) must be at least 1600 ps
 apart at SS and at FF.
+
+Settling of the static test pins
+--------------------------------
+
+``test_mode`` and ``scan_en`` select every group's clock and drive the SE pin
+of every scan flop, and every mode holds them by case analysis, so no
+sign-off check times them. The func session of the slice frees both pins
+after its other reports, gives them a zero input delay from the ``clk`` edge,
+and lists the latest arrival, rising or falling and with the 5% late derate,
+at the SE pin of every ``SDFH`` flop and at both select pins (``A2`` and
+``B2``) of the five group multiplexers. The check reads the SS session. It
+passes when every listed pin has an arrival, all ten select pins are listed,
+every group has scan enables, and no arrival exceeds 5,000 ps, the bound that
+the flow's constraints set on both pins. The 10 ns wait of the scan
+procedure in ``interface.rst`` is twice that bound.
 
 Utilization and threshold flavours
 ----------------------------------
@@ -254,6 +274,9 @@ input (status 2) does not count.
    * - ``checks-separation-demo``
      - ``--min-separation 2500``
      - pair 1-2 fails
+   * - ``checks-static-demo``
+     - ``--limit 100``
+     - the scan enables of ``u_partition0`` fail
    * - ``checks-utilization-demo``
      - utilization target 45% on the partition
      - the utilization fails

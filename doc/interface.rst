@@ -454,7 +454,7 @@ The shift clocks come from a five-bit ring on ``test_clk``. The ring is parked
 with every phase low. Drive a scan load as follows:
 
 1. With ``clk`` low and the ring parked, set ``test_mode`` and then
-   ``scan_en`` high.
+   ``scan_en`` high, and wait at least 10 ns.
 2. Raise ``test_shift``. It is synchronized by two ``test_clk`` stages.
    With the ring parked and ``test_shift`` low for the two edges before,
    group 0 rises at the second rising edge of ``test_clk`` after the one that
@@ -467,12 +467,18 @@ with every phase low. Drive a scan load as follows:
    edge of ``test_clk`` at which group 0 rises for the N-th time and before the
    third rising edge after it. Count 12 ``test_clk`` cycles after lowering
    ``test_shift`` before the next step.
-4. Lower ``scan_en`` with ``clk`` low and the ring parked. Apply capture
-   pulses on ``clk``, then return to step 1 for the unload.
+4. Lower ``scan_en`` with ``clk`` low and the ring parked, and wait at least
+   10 ns. Apply capture pulses on ``clk``, then return to step 1 for the
+   unload.
 
 ``scan_en`` and ``test_mode`` select each group's clock in a clock multiplexer
-ahead of its tree, so they must change only with ``clk`` low and the ring
-parked. Changed that way, they give no group a clock edge, so entering and
+ahead of its tree and reach the SE pin of every scan flop through buffer
+trees, so they must change only with ``clk`` low and the ring parked, and the
+trees must settle before the next clock. The wait of 10 ns in steps 1 and 4
+holds after every change of either pin, also between func and capture, before
+the next rising edge of ``clk`` or rise of ``test_shift``. It is twice the
+5 ns to which the flow bounds these trees at SS, and the test guide gives the
+delay measured on the layout. Changed that way, they give no group a clock edge, so entering and
 leaving shift mode with no pulse on ``test_shift`` leaves every register and
 SRAM as it was. In test mode every SRAM returns on its read data the word that is present on
 its write data in the same cycle, so that logic behind an SRAM is observable

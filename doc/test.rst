@@ -47,9 +47,11 @@ Modes
      - ``clk``, 1.0 GHz
      - ``firn_ddm.bist.sdc``
 
-``test_mode`` and ``scan_en`` select the clock of every group, so you must
-change them only with ``clk`` low and the shift ring parked. Changed that way
-they give no group an edge.
+``test_mode`` and ``scan_en`` select the clock of every group and drive the
+SE pin of every scan flop, so you must change them only with ``clk`` low and
+the shift ring parked, and give no rising edge of ``clk`` and no rise of
+``test_shift`` until 10 ns after the change. Changed that way they give no
+group an edge. The figures table gives the settling delay of both pins.
 
 Shift groups and their clock trees
 ----------------------------------
@@ -124,7 +126,7 @@ Drive a load as follows:
    three rising edges of ``test_clk`` (two for its synchronizer and one for
    the ring), with ``test_clk`` running at 500 MHz.
 2. With ``clk`` low and the ring parked, set ``test_mode`` and then
-   ``scan_en`` high.
+   ``scan_en`` high, and wait at least 10 ns.
 3. Raise ``test_shift``. Let edge S be the first rising edge of ``test_clk``
    that samples it high. Group g then rises at edges S + 2 + g + 5r, for
    pulse r = 0, 1, 2 and so on. Change each chain's ``scan_in`` bit at the
@@ -136,7 +138,8 @@ Drive a load as follows:
    the edge at which group 0 rises for the N-th time and before the third
    rising edge after it. The ring then shifts in zeros and parks with every
    phase low. Wait 12 ``test_clk`` cycles before the next step.
-5. Lower ``scan_en`` with ``clk`` low, keep ``test_mode`` high, and capture.
+5. Lower ``scan_en`` with ``clk`` low, keep ``test_mode`` high, wait at least
+   10 ns, and capture.
 
 For an unload, repeat steps 2 to 4. The unload of one pattern is the load of
 the next.

@@ -130,7 +130,7 @@ Placement is judged at the SS corner with the flow constraints `constraints/LEVE
 
 The table holds the results for the RTL and constraints as they stand, with ideal clocks. `reports/place_summary.txt` gives WNS and TNS, the utilization, the share of each threshold flavour and the 20 worst endpoints with their depth and RTL unit, once over all paths and once between registers only. `reports/place_paths.txt` has the full worst paths.
 
-The partition's abstract is written from `3_place.odb` with `flow/abstract.tcl`, in one OpenROAD session for each corner. The constraints are read with `::timing_view` set, which leaves the driving cell off the clock port, because `write_timing_model` would add its delay to every arc.
+The partition's abstract is written from `6_final.odb` and its SPEF with `flow/abstract.tcl`, in one OpenROAD session for each corner. The constraints are read with `::timing_view` set, which leaves the driving cell off the clock port, because `write_timing_model` would add its delay to every arc.
 
 ## Partition clock tree and routing
 

@@ -143,12 +143,23 @@ for {set round 1} {$round <= 4} {incr round} {
 # Strengthen the driver of every net over its slew limit at SS. A buffer
 # weaker than a BUFx6f is swapped for one. Where the driver is a stronger
 # buffer or another cell, the slew comes from the wire to the far pins: a
-# BUFx4 halfway between the driver and the first pin over the limit takes
-# over the pins over it. In a trial on run T13's top, swapping the drivers of
-# four scan_out ports gave the same slew in every pass, and a BUFx4 beside
-# the port only moved the miss to its own input.
+# BUFx4 halfway along the route from the driver to the first pin over the
+# limit takes over the pins over it. In a trial on run T13's top, swapping the
+# drivers of four scan_out ports gave the same slew in every pass, and a BUFx4
+# beside the port only moved the miss to its own input. The route keeps off
+# the macros and partitions: in run T22 the straight midpoint of a spine
+# driver and a south port lay over a partition, the buffer was legalized
+# 57 um away into the spine, and it drove 178 um of wire to the port at
+# 317 ps.
 set core [$block getCoreArea]
 set core_box [lmap dbu [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {ord::dbu_to_microns $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $dbu}]
+  }
+}
 set slew_buffers 0
 dict for {net_name driver_name} $eco_slew_drivers {
   set driver [find_endpoint $driver_name]
@@ -178,8 +189,9 @@ dict for {net_name driver_name} $eco_slew_drivers {
   lassign [endpoint_xy $driver] driver_x driver_y
   lassign [endpoint_xy [lindex $far_pins 0]] far_x far_y
   lassign $core_box core_x0 core_y0 core_x1 core_y1
-  set x [expr {min(max(($driver_x + $far_x) / 2.0, $core_x0 + 1.0), $core_x1 - 1.0)}]
-  set y [expr {min(max(($driver_y + $far_y) / 2.0, $core_y0 + 1.0), $core_y1 - 1.0)}]
+  lassign [route_midpoint $driver_x $driver_y $far_x $far_y $macro_boxes] x y
+  set x [expr {min(max($x, $core_x0 + 1.0), $core_x1 - 1.0)}]
+  set y [expr {min(max($y, $core_y0 + 1.0), $core_y1 - 1.0)}]
   incr slew_buffers
   puts [format "ECO: %s, BUFx4 at (%.1f, %.1f) for %d far pins of %s %s" $net_name $x $y \
     [llength $far_pins] $master [get_full_name $driver_cell]]

@@ -40,6 +40,38 @@ proc endpoint_xy {pin} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
+# Return the point halfway along an L-shaped route from (x0, y0) to (x1, y1)
+# that crosses none of the boxes, each {x0 y0 x1 y1} in microns. The route
+# with the horizontal leg first is tried first. With neither clear, the
+# straight midpoint is returned.
+proc route_midpoint {x0 y0 x1 y1 boxes} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  foreach corner [list [list $x1 $y0] [list $x0 $y1]] {
+    lassign $corner corner_x corner_y
+    set clear 1
+    foreach box $boxes {
+      lassign $box left bottom right top
+      foreach {ax ay bx by} [list $x0 $y0 $corner_x $corner_y $corner_x $corner_y $x1 $y1] {
+        if {min($ax, $bx) < $right && max($ax, $bx) > $left && min($ay, $by) < $top && max($ay, $by) > $bottom} {
+          set clear 0
+        }
+      }
+    }
+    if {!$clear} {
+      continue
+    }
+    set first [expr {abs($corner_x - $x0) + abs($corner_y - $y0)}]
+    set half [expr {$length / 2.0}]
+    if {$half <= $first} {
+      set share [expr {$first > 0 ? $half / $first : 0.0}]
+      return [list [expr {$x0 + ($corner_x - $x0) * $share}] [expr {$y0 + ($corner_y - $y0) * $share}]]
+    }
+    set share [expr {($half - $first) / ($length - $first)}]
+    return [list [expr {$corner_x + ($x1 - $corner_x) * $share}] [expr {$corner_y + ($y1 - $corner_y) * $share}]]
+  }
+  return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
 # Find the flow's hold pads on the hold paths from the given ports, with each
 # pad's delay and the endpoints behind it, at the session's corner. Returns
 # two dicts: pad -> {delay_ps endpoints}, endpoint -> worst hold slack in ps.

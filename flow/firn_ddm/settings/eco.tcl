@@ -14,5 +14,7 @@ set eco_trim_ports {in_*}
 set eco_trim_guard_ps 6
 
 # Repair in at most this many passes, each on the extraction of the last
-# pass's result; one more pass then only counts what is left
-set eco_max_passes 3
+# pass's result; one more pass then only counts what is left. The top takes
+# four, because in run T22 a route change of the second pass put scan_out[0]
+# back over the slew limit and the third pass's repair was left unchecked.
+set eco_max_passes 4

@@ -128,9 +128,10 @@ Clocks
 group multiplexers in the spine, which feed the top's tree and the four
 partitions' trees. The four partitions' multiplexers sit at the middle of
 their four ``clk`` pins. The figures table gives the
-insertion delay from the pin to the flops and the mean arrival at the port
-registers. The ``in_*`` and ``out_*`` budgets count from that mean arrival,
-so balance your tree so that the flops that drive ``in_*`` and sample
+insertion delay from the pin to the flops, the mean arrival at the port
+registers and the reference register nearest that mean. The ``in_*`` and
+``out_*`` budgets count from the reference register's clock arrival, so
+balance your tree so that the flops that drive ``in_*`` and sample
 ``out_*`` are clocked at the same time as the slice's port registers. Any
 difference comes out of the 650 ps and 500 ps. Sign-off holds every port
 register within 50 ps of the mean and the slice's own skew within 100 ps.
@@ -272,8 +273,8 @@ tool that reads them does not check slew at those pins unless your
 constraints set a limit. Set ``set_max_transition 320`` (ps) on your design,
 which is the limit of the cells behind every input. The slice's own
 constraints set 288 ps, 10% inside it, since release 1.2
-(``firn_ddm.common.sdc``). In T21 no partition pin and no port of the slice
-is over 288 ps. The worst pin is ``u_partition3/scan_in[22]`` at 282.5 ps at
+(``firn_ddm.common.sdc``). In T23 no partition pin and no port of the slice
+is over 288 ps. The worst pin is ``scan_out[50]`` at 286.5 ps at
 SS (sign-off ``electrical``). The ``scan_out`` ports are driven across the
 spine, so keep your load on them small: the
 figure is at the constraints' port load.
@@ -286,87 +287,79 @@ is every power and IR figure.
 Figures
 -------
 
-Sign-off figures are from ``build/signoff/LEVEL/report.json``, and the flat
-figures from ``scripts/checks/clock_skew.py`` and ``flat_timing.py`` on the
-sessions in ``build/checks/flat/firn_ddm`` (T15 with R9 flat). The latest
-``clk`` pin at both corners is the read clock pin of
-``u_partition3/u_blockq.u_macro``, whose load comes from the SRAM's typical
-view, so the insertion delay and the skew are estimates.
+Every figure below comes from the release build of 1.3, partition run R14
+with top run T23 (``runs/release_1_3.rst``). Sign-off figures are from
+``build/signoff/LEVEL/report.json``, and the flat figures from
+``scripts/checks/clock_skew.py`` and ``flat_timing.py`` on the sessions in
+``build/checks/flat/firn_ddm``. The latest ``clk`` pin at both corners is the
+read clock pin of ``u_partition0/u_table.u_macro``, whose load comes from the
+SRAM's typical view, so the insertion delay and the skew are estimates.
+
+Sign-off counts the ``in_*`` and ``out_*`` budgets from a reference
+register, the port register whose clock arrival lies nearest the mean of all
+port registers at every corner. The table gives both the mean and that
+register.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
      - Source
    * - Outline
      - 320.976 x 278.100 um, 89,263.4 um2, aspect 1.15, core margin 1.08 um
-     - T15
      - sign-off placement
    * - Partition outline
      - 146.232 x 114.480 um, R0 in the north row and MX in the south row
-     - R9, T15
      - sign-off placement, ``6_final.def``
    * - Placed cells
-     - 12,951 at the top and 54,407 in each partition
-     - T15, R9
+     - 12,628 at the top and 54,399 in each partition
      - sign-off placement
    * - Signal pins
      - 338
-     - T15
      - ``build/firn_ddm/6_final.def``
    * - Supply straps on M9
      - 59 of VDD, 59 of VSS
-     - T15
      - ``build/firn_ddm/6_final.def``
    * - Bumps and feed points
      - 42 bumps, 21 of each net, with 69 VDD and 69 VSS feed points
-     - T15
      - ``signoff/firn_ddm.toml``
-   * - Supply current, functional workload and 1.25 times it
-     - 340 and 426 mA (214.46 mW at 0.63 V), estimate
-     - T15 with R9
+   * - Power at the full-rate workload, the four partitions included
+     - 220.65 mW at SS, estimate
      - sign-off power, ``power.rst``
    * - Slice static drop at 1.25 times functional power (VDD / VSS)
-     - 2.31 / 2.38%, limit 3%, estimate
-     - T15 with R9
+     - 2.34 / 2.41%, limit 3%, estimate
      - ``power.rst``
    * - ``clk`` insertion delay, pin to flops and SRAM clock pins
-     - 387.7 to 464.8 ps at SS, 233.7 to 287.0 ps at FF, estimate
-     - T15 with R9
+     - 301.5 to 388.3 ps at SS, 181.6 to 240.1 ps at FF, estimate
      - ``clock_skew.py``
    * - ``clk`` mean arrival at the port registers
-     - 403.5 ps at SS, 303.7 ps at TT, 246.6 ps at FF
-     - T15
+     - 317.8 ps at SS, 240.8 ps at TT, 197.6 ps at FF
      - sign-off clocks
+   * - Reference register of the port budgets, func mode
+     - ``blk_data[28]_reg`` at SS (291.1 to 344.6 ps, early to late),
+       ``record_start_reg`` at TT, ``u_config.folded_q[16]_reg`` at FF
+       (182.3 to 212.8 ps)
+     - sign-off timing, ``effective.sdc``; arrivals from the flat sessions
    * - Port registers' spread from the mean, limit 50 ps
-     - 13.7 ps at SS, 13.4 ps at TT, 14.5 ps at FF
-     - T15
+     - 20.5 ps at SS, 20.5 ps at TT, 21.5 ps at FF
      - sign-off clocks
    * - Slice skew of ``clk``, limit 100 ps
-     - 77.1 ps at SS, 53.3 ps at FF, estimate
-     - T15 with R9
+     - 86.8 ps at SS, 58.5 ps at FF, estimate
      - ``clock_skew.py``
    * - ``test_clk`` mean arrival at the ring
-     - 99.1 ps at SS, 73.6 ps at TT, 59.4 ps at FF
-     - T15
+     - 109.2 ps at SS, 79.6 ps at TT, 63.3 ps at FF
      - sign-off clocks
    * - Worst setup, func and capture at SS
-     - +30.9 ps, ``in_label[0]`` to ``label[0]_reg``
-     - T15
+     - +83.6 ps, ``in_label[24]`` to ``label[24]_reg``
      - sign-off slack
    * - Worst hold, every mode at FF
-     - +8.1 ps, ``packet_payload[28]_reg`` to
-       ``u_dealer.item_cfg_data_q[30]_reg``
-     - T15
+     - +8.1 ps, ``data_words[140]_reg`` to ``data_words[10]_reg``
      - sign-off slack
    * - Worst hold, func, capture and bist at FF, flat
-     - +8.1 ps, ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
-       ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``
-     - T15 with R9
+     - +8.0 ps
      - ``flat_timing.py``
 
-The pin table agrees with T15's ``6_final.def``, group by group, and T15's
+The pin table agrees with T23's ``6_final.def``, group by group, and T23's
 abstract (``build/firn_ddm/firn_ddm.lef``) is written from the same
 database. No pin has moved since T11.

@@ -187,117 +187,96 @@ A low ``rst_n`` stops a run and leaves the SRAM contents undefined.
 Figures
 -------
 
-Timing figures at the top (T15) are sign-off's, which times the partitions
-through their Liberty views, unless the source is ``flat_timing.py`` or
-``group_separation.py``. Those two time T15 with the R9 partitions flat, one
-corner a session (``build/checks/flat/firn_ddm``). Paths that touch an SRAM
-rest on typical-only SRAM views and are estimates. None of the worst paths
-below touches one. The latest clock pin of every group, however, is an SRAM
-clock pin, whose load comes from the SRAM's typical view, so the latest shift
-latencies and the separations are marked as estimates.
+Every figure below comes from the release build of 1.3, partition run R14
+with top run T23 (``runs/release_1_3.rst``). Timing figures at the top are
+sign-off's, which times the partitions through their Liberty views, unless
+the source is ``flat_timing.py``, ``group_separation.py`` or
+``static_settle.py``. Those time T23 with the R14 partitions flat, one corner
+a session (``build/checks/flat/firn_ddm``). Paths that touch an SRAM rest on
+typical-only SRAM views and are estimates. None of the worst paths below
+touches one. The latest clock pin of every partition group, however, is an
+SRAM clock pin, whose load comes from the SRAM's typical view, so the latest
+shift latencies and the separations are marked as estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
      - Source
    * - Top chains
-     - 10 chains of 218 or 219 flops, 2,186 flops
-     - T15
+     - 4 chains of 218 flops and 6 of 219, 2,186 flops
      - ``build/firn_ddm/scan_chains.txt``
    * - Partition chains
      - 23 chains of 373 flops and one of 374, 8,953 flops
-     - R9
      - ``build/dematch_partition/scan_chains.txt``
    * - Slice chains and shift pulses per load
      - 106 chains, 37,998 flops, 374 pulses (3.74 us at 100 MHz)
-     - T15, R9
      - ``build/scan/firn_ddm/run.log``
    * - Scan shift simulation, final netlists
      - pass, 0 flops wrong after load, capture and unload
-     - T15, R9
      - ``build/scan/firn_ddm/run.log``, ``build/scan/dematch_partition/run.log``
+   * - Settling delay of ``test_mode`` and ``scan_en`` at SS, latest pin
+     - 1,429.8 ps at a scan enable in ``u_partition2``, 924.3 ps in the top's
+       group, 456.5 ps at a group multiplexer's select
+     - ``static_settle.py``
    * - Shift latency from the phase's edge, group 0 (SS / FF)
-     - 483.3 to 628.8 / 276.3 to 367.2 ps, 2,190 clock pins, estimate
-     - T15, R9
+     - 422.8 to 564.0 / 239.6 to 337.4 ps, 2,190 clock pins
      - ``group_separation.py``
    * - Shift latency, group 1 (SS / FF)
-     - 462.6 to 584.6 / 266.0 to 336.6 ps, 8,959 clock pins, estimate
-     - T15, R9
+     - 464.1 to 588.0 / 270.8 to 341.4 ps, 8,959 clock pins, estimate
      - ``group_separation.py``
    * - Shift latency, group 2 (SS / FF)
-     - 479.9 to 603.5 / 280.4 to 352.2 ps, estimate
-     - T15, R9
+     - 454.5 to 575.9 / 265.9 to 334.6 ps, estimate
      - ``group_separation.py``
    * - Shift latency, group 3 (SS / FF)
-     - 457.2 to 578.0 / 263.1 to 332.7 ps, estimate
-     - T15, R9
+     - 460.4 to 582.7 / 267.4 to 336.7 ps, estimate
      - ``group_separation.py``
    * - Shift latency, group 4 (SS / FF)
-     - 485.2 to 608.6 / 285.7 to 357.6 ps, estimate
-     - T15, R9
+     - 459.3 to 581.9 / 266.2 to 335.7 ps, estimate
      - ``group_separation.py``
    * - Separation of groups 0-1 (SS / FF), at least 1,600 ps
-     - 1,833.9 / 1,898.8 ps, estimate
-     - T15, R9
+     - 1,900.1 / 1,933.3 ps, estimate
      - ``group_separation.py``
    * - Separation of groups 1-2 (SS / FF)
-     - 1,895.3 / 1,943.9 ps, estimate
-     - T15, R9
+     - 1,866.5 / 1,924.5 ps, estimate
      - ``group_separation.py``
    * - Separation of groups 2-3 (SS / FF)
-     - 1,853.7 / 1,910.9 ps, estimate
-     - T15, R9
+     - 1,884.6 / 1,932.8 ps, estimate
      - ``group_separation.py``
    * - Separation of groups 3-4 (SS / FF)
-     - 1,907.2 / 1,952.9 ps, estimate
-     - T15, R9
+     - 1,876.6 / 1,929.5 ps, estimate
      - ``group_separation.py``
    * - Separation of groups 4-0, next rotation (SS / FF)
-     - 1,874.7 / 1,918.7 ps, estimate
-     - T15, R9
+     - 1,840.9 / 1,903.9 ps, estimate
      - ``group_separation.py``
    * - Shift setup, worst at SS
-     - +884.9 ps at the top, on ``bist_start`` to
-       ``u_bist.u_start_sync.meta_q_reg``, and +5,253.8 ps in the partition,
-       on ``scan_in[0]`` to ``g_engine[0].u_engine.label_next[1][18]_reg``
-     - T15, R9
+     - +850.5 ps at the top, on ``bist_start`` to
+       ``u_bist.u_start_sync.meta_q_reg``, and +5,282.2 ps in the partition,
+       on ``scan_in[2]`` to ``cfg_data_port[27]_reg``
      - ``build/signoff/LEVEL/report.json``
-   * - Shift hold, worst
-     - +8.1 ps at FF at the top, on ``packet_payload[28]_reg`` to
-       ``u_dealer.item_cfg_data_q[30]_reg``, and +8.1 ps at FF in the partition,
-       on ``g_engine[2].u_engine.s1_lead[1]_reg`` to
-       ``g_engine[2].u_engine.lead_position[1]_reg``
-     - T15, R9
+   * - Shift hold, worst at FF
+     - +8.1 ps at the top, on ``data_words[140]_reg`` to
+       ``data_words[10]_reg``, and +7.8 ps in the partition, on
+       ``blk_data[21]`` to ``blk_data_port[21]_reg``
      - ``build/signoff/LEVEL/report.json``
-   * - Shift hold, worst, flat
-     - +8.1 ps at FF, on ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg``
-       to ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``
-     - T15, R9
+   * - Shift hold, worst at FF, flat
+     - +5.0 ps, on ``scan_in[57]`` to
+       ``u_partition1/g_engine[0].u_engine.s2_partial[48]_reg``
      - ``flat_timing.py``
    * - Capture setup at SS / hold at FF
-     - +30.9 / +8.1 ps at the top, +130.2 / +8.1 ps in the partition
-     - T15, R9
+     - +83.6 / +8.1 ps at the top, +147.0 / +7.8 ps in the partition
      - ``build/signoff/LEVEL/report.json``
    * - Capture setup at SS / hold at FF, flat
-     - +15.2 / +8.1 ps, on ``in_label[0]`` to ``label[0]_reg`` and
-       ``u_partition0/g_engine[2].u_engine.s1_lead[1]_reg`` to
-       ``u_partition0/g_engine[2].u_engine.lead_position[1]_reg``. The worst
-       path from a partition's result registers to ``u_merge`` has +10.5 ps
-       at FF. The flat setup figure is lower than sign-off's because the
-       flat check refers the port budget to the mean arrival of the whole
-       slice (``runs/release_1_1.rst``)
-     - T15, R9
+     - +83.7 / +8.0 ps. The worst path from a partition's result registers
+       to ``u_merge`` has +11.8 ps of hold at FF
      - ``flat_timing.py``
    * - BIST run, gate simulation of the final netlist
-     - ``bist_done`` 5,143 cycles after the ``bist_start`` edge, ``bist_fail``
-       0, and 1 with a fault in ``u_partition2.u_outq.u_macro`` or
-       ``u_sign_delay.u_sign1.u_macro``
-     - T15
+     - ``bist_done`` seen high 5,143 cycles after the ``bist_start`` edge, so
+       d = b + 5,142; ``bist_fail`` 0, and 1 with a fault in
+       ``u_partition2.u_outq.u_macro`` or ``u_sign_delay.u_sign1.u_macro``
      - ``build/signoff/firn_ddm/gatesim``
 
 To refresh the table, run ``make scan-shift`` and ``make checks-timing
-checks-separation`` on the new databases and take the sign-off figures from
+checks-separation checks-static`` on the new databases and take the sign-off figures from
 each level's ``report.json``.

@@ -444,12 +444,60 @@ Wall time is given for the runs whose stage times were recorded.
      - 12,652 cells, 1,784 um2
      - 23.3 min to the views, 32 min sign-off; 2 h 25 min for the whole build, and 14 min for the checks' rerun at 8872606
      - ``release_1_2.rst``
+   * - R13
+     - 4bb5270
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS with the lock compared
+     - +147.0
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - 0
+     - 54,399 cells, 8,121 um2
+     - 49.8 min to the views
+     - ``release_1_3.rst``
+   * - T22
+     - 4bb5270
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R13), SIGNOFF FAIL on electrical (``scan_out[0]`` at 317.3 ps)
+     - +83.7
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,630 cells, 1,778 um2
+     - 27.2 min to the views; 2 h 1 min for the whole build
+     - ``release_1_3.rst``
+   * - R14
+     - 873056a
+     - dematch_partition
+     - final, GDS, whole sign-off, SIGNOFF PASS with the lock compared; identical to R13
+     - +147.0
+     - 0
+     - +7.8 ps (FF)
+     - 0
+     - 0
+     - 54,399 cells, 8,121 um2
+     - 40.3 min to the views
+     - ``release_1_3.rst``
+   * - T23
+     - 873056a
+     - firn_ddm
+     - final, GDS, whole sign-off (partition R14), SIGNOFF PASS with the lock compared
+     - +83.6
+     - 0
+     - +8.1 ps (FF)
+     - 0
+     - 0
+     - 12,628 cells, 1,778 um2
+     - 21.6 min to the views; 1 h 54 min for the whole build
+     - ``release_1_3.rst``
 
 The layout pictures ``dematch_partition_place.png``, ``firn_ddm_place.png``
 and ``firn_ddm_place_small.png`` were written from the placed databases of
 runs R6 and T9 by ``make pictures``. ``dematch_partition_final.png``,
 ``firn_ddm_final.png`` and ``firn_ddm_final_small.png`` are written from the
 final databases of
-runs R12 and T21 by ``make pictures-final``. Both use
+runs R14 and T23 by ``make pictures-final``. Both use
 ``scripts/layout_picture.py``.
 ``firn_ddm_sign_sram_access.png`` is written by ``make sign-access``.

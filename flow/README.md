@@ -174,7 +174,7 @@ Signals route on M2 to M6 and the clock on M4 to M6, so that nothing is routed a
 
 ### ECO stage
 
-The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` beside another driver. At the top, the first pass also takes off the flow's hold pads (`hold` followed by a number) on the paths from the `in_*` ports that no corner needs. Each corner's session lists those pads with their delay and the worst hold slack of every endpoint behind them, and a pad goes only if every such endpoint keeps 14 ps (the 8 ps margin and 6 ps for the wires that change) at SS, TT and FF after it. In T21 one of the 270 pads went (`hold4654`). The rest are needed, because the label registers are clocked about 41 ps after the port budgets' reference register at FF. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally.
+The ECO stage repairs what only the extracted wires show. `flow/extract.tcl` extracts `5_route.odb` with the kit's OpenRCX rules in a session of its own, because extraction drops the router's patches from the database. `flow/eco_corner.tcl` then times the database with that extraction at SS and at TT, each in a session of its own, and writes what it finds to `eco_SS.tcl` and `eco_TT.tcl`: the hold endpoints under 8 ps, at SS also the endpoints with under 30 ps of setup slack and the drivers of nets over the slew limit. `flow/eco.tcl` reads the database at FF alone, adds those findings and pads each hold endpoint under 8 ps with one `BUFx2` at its pin, for up to four rounds, unless its setup slack at SS is under 30 ps. It then swaps each listed buffer driver for a `BUFx6f`, or puts a `BUFx4` halfway along an L-shaped route from another driver to its first far pin, on the route that crosses no macro or partition. The top runs up to four passes and the partition three. At the top, the first pass also takes off the flow's hold pads (`hold` followed by a number) on the paths from the `in_*` ports that no corner needs. Each corner's session lists those pads with their delay and the worst hold slack of every endpoint behind them, and a pad goes only if every such endpoint keeps 14 ps (the 8 ps margin and 6 ps for the wires that change) at SS, TT and FF after it. In T21 one of the 270 pads went (`hold4654`). The rest are needed, because the label registers are clocked about 41 ps after the port budgets' reference register at FF. Only the new and resized cells are legalized, the wires of every net whose pins or cells changed are removed, and global and detailed routing run incrementally.
 
 That is one pass. The stage runs passes until one finds nothing to repair: pass N reads the result of pass N-1 (`5_eco_p(N-1).odb`, or `5_route.odb` for the first), extracts it and times it again at each corner in its own session, and writes `5_eco_pN.odb` only if it changed something. `eco_result.txt` holds each pass's result (`changed`, `converged` or `unconverged`). After `eco_max_passes` passes (3) that repaired, one more pass only counts what is left and the stage goes on with the last result. The stage copies the last result to `5_eco.odb`, which the final stage reads. The passes exist because inside a pass the pads' new wires are judged on placement estimates: in run T12 the second round read a padded shift path into `u_partition1` as met that the final extraction found 15.4 ps short at FF.
 

@@ -418,11 +418,11 @@ Note that ``write_timing_model`` gives ``VDD`` and ``VSS`` as plain input
 pins, not as supply pins, in the Liberty models. Timing through the SRAMs
 rests on their typical views, so it is an estimate in all of these views.
 
-Results of R12 and T21
+Results of R14 and T23
 ----------------------
 
-The checks ran on the final databases of the partition's run R12 and the
-top's run T21, the release build of 1.2, with the slice flat. The SRAMs have
+The checks ran on the final databases of the partition's run R14 and the
+top's run T23, the release build of 1.3, with the slice flat. The SRAMs have
 a typical view only, so every figure through them is an estimate. The latest
 ``clk`` pin of the slice is an SRAM clock pin, so the skew, insertion delay
 and separation figures are estimates too.
@@ -435,51 +435,55 @@ and separation figures are estimates too.
      - FF
      - Result
    * - setup WNS, func, capture and bist
-     - +60.4 ps
-     - +195.1 ps
+     - +83.7 ps
+     - +203.3 ps
      - pass
    * - setup WNS, shift
-     - +835.7 ps
-     - +893.4 ps
+     - +850.5 ps
+     - +911.2 ps
      - pass
    * - hold WNS, func, capture and bist
-     - +20.6 ps
-     - +8.1 ps
+     - +28.2 ps
+     - +8.0 ps
      - pass
    * - hold WNS, shift
-     - +20.6 ps
-     - +1.3 ps
+     - +28.2 ps
+     - +5.0 ps
      - pass
    * - skew of ``clk``, each partition, flops and register files
-     - 42.8 ps
-     - 25.3 ps
+     - 40.9 ps
+     - 24.5 ps
      - pass
    * - skew of ``clk``, the top's own registers and SRAMs
-     - 54.2 ps
-     - 42.8 ps
+     - 63.6 ps
+     - 54.9 ps
      - pass
    * - skew of ``clk``, the whole slice
-     - 81.9 ps
-     - 57.9 ps
+     - 86.8 ps
+     - 58.5 ps
      - pass
    * - insertion delay of ``clk``, the whole slice
-     - 319.3 to 401.2 ps
-     - 191.5 to 249.4 ps
+     - 301.5 to 388.3 ps
+     - 181.6 to 240.1 ps
      -
    * - smallest separation of adjacent shift groups
-     - 1,858.2 ps (groups 3-4)
-     - 1,914.3 ps (groups 4-0)
+     - 1,840.9 ps (groups 4-0)
+     - 1,903.9 ps (groups 4-0)
+     - pass
+   * - latest settling delay of ``test_mode`` and ``scan_en``
+     - 1,429.8 ps
+     -
      - pass
    * - utilization, partition
-     - 54.4%
+     - 54.3%
      -
      - pass
    * - utilization, top, with the macros and outside them
-     - 80.0%, 10.1%
+     - 80.0%, 10.0%
      -
      - no limit
    * - SLVT share, partition and top
-     - 0.02% (11 cells), 0.06% (7 cells)
+     - 0.03% (16 cells), 0.06% (7 cells)
      -
      - pass
    * - shift IR drop at 1.25 times shift power, partition (VDD / VSS)
@@ -491,19 +495,19 @@ and separation figures are estimates too.
      -
      - pass
    * - shift IR drop at 1.25 times shift power, slice (VDD / VSS)
-     - 0.731 / 0.736%
+     - 0.732 / 0.737%
      -
      - pass
 
-The worst setup path at SS runs from the ``in_label`` ports to the label
-registers and reads +60.4 ps, as in sign-off, since the port budgets now
+The worst setup path at SS runs from ``in_label[24]`` to ``label[24]_reg``
+and reads +83.7 ps, against sign-off's +83.6 ps, since the port budgets
 count from sign-off's reference registers. The worst shift hold at FF,
-+1.3 ps, runs from ``scan_in[31]`` to ``u_partition0/u_result.data[0]_reg``.
-Sign-off gives ``shift_clk1`` no reference register, so that budget counts
-from the clock's edge here too, and sign-off reads the same path through the
-partition's view with no less than the top's worst hold, +8.1 ps. The paths from the partitions' result
-registers to the top's ``u_merge`` registers, which missed hold at FF by
-9.8 ps in run T11 (``runs/closure_54.rst``), have +18.7 ps or more at FF.
++5.0 ps, runs from ``scan_in[57]`` into ``u_partition1``. Sign-off gives
+``shift_clk1`` to ``shift_clk4`` no reference register, so those budgets
+count from the clock's edge here too, and sign-off reads the same paths
+through the partition's view. The paths from the partitions' result
+registers to the top's ``u_merge`` registers have +11.8 ps or more of hold
+at FF.
 
 The same run passed the scan shift simulation of both final netlists (106
 chains, 37,998 flops, no flop wrong), the reset check (1,313 edges in the

@@ -82,16 +82,16 @@ has its own scale. At the top the partitions' inside is not solved, so their
 drop is in the partition's maps.
 
 .. image:: drop_firn_ddm_func.png
-   :alt: Functional static drop of the top, run T21
+   :alt: Functional static drop of the top, run T23
 
 .. image:: drop_firn_ddm_shift.png
-   :alt: Shift-mode static drop of the top, run T21
+   :alt: Shift-mode static drop of the top, run T23
 
 .. image:: drop_dematch_partition_func.png
-   :alt: Functional static drop of the partition, run R12
+   :alt: Functional static drop of the partition, run R14
 
 .. image:: drop_dematch_partition_shift.png
-   :alt: Shift-mode static drop of the partition, run R12
+   :alt: Shift-mode static drop of the partition, run R14
 
 Figures
 -------
@@ -108,64 +108,64 @@ logs beside it (``power/``, ``ir/``). The script's come from
      - Run
      - Made by
    * - Partition power, functional
-     - 51.03 mW: 28.49 mW in cells, 22.54 mW in the three register files
+     - 51.12 mW: 28.57 mW in cells, 22.54 mW in the three register files
        (16.54 mW from their view and 3 x 2 mW), estimate
-     - R12
+     - R14
      - sign-off power
    * - Top power, functional
-     - 220.33 mW: 204.13 mW in the four partitions, 6.51 mW in the top's
-       cells, 9.68 mW in the two sign SRAMs (5.68 mW from their view and
+     - 220.65 mW: 204.47 mW in the four partitions, 6.49 mW in the top's
+       cells, 9.69 mW in the two sign SRAMs (5.69 mW from their view and
        2 x 2 mW), estimate
-     - T21 with R12
+     - T23 with R14
      - sign-off power
    * - Partition power, shift
-     - 11.45 mW: 5.45 mW in cells, 6.00 mW in SRAMs, estimate
-     - R12
+     - 11.47 mW: 5.47 mW in cells, 6.00 mW in SRAMs, estimate
+     - R14
      - ``shift_ir.py``
    * - Top power, shift
-     - 51.11 mW: 45.79 mW in the partitions, 1.32 mW in the top's cells,
+     - 51.20 mW: 45.90 mW in the partitions, 1.31 mW in the top's cells,
        4.00 mW in SRAMs, estimate
-     - T21 with R12
+     - T23 with R14
      - ``shift_ir.py``
    * - Power for the limit, 1.25 x the larger (functional)
-     - 275.41 mW for the slice, estimate
-     - T21 with R12
+     - 275.81 mW for the slice, estimate
+     - T23 with R14
      - from sign-off power
    * - Partition drop, functional, at full-load power (VDD / VSS)
      - 0.333 / 0.336% (2.10 / 2.12 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R12
+     - R14
      - sign-off ir
    * - Top drop, functional, at full-load power (VDD / VSS)
-     - 1.539 / 1.590% (9.69 / 10.02 mV) at ``u_sign_delay.u_sign0.u_macro``
+     - 1.540 / 1.591% (9.70 / 10.02 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T21
+     - T23
      - sign-off ir
    * - Slice drop, functional, at 1.25 x full-load power (VDD / VSS)
      - 2.34 / 2.41%, limit 3%, estimate
-     - T21 with R12
+     - T23 with R14
      - from sign-off ir, (partition + top) x 1.25
    * - Partition drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.140 / 0.142% (0.88 / 0.89 mV) at ``u_table.u_macro``, limit 0.4%,
        estimate
-     - R12
+     - R14
      - ``shift_ir.py``
    * - Top drop, shift, at 1.25 x shift power (VDD / VSS)
      - 0.591 / 0.595% (3.72 / 3.75 mV) at ``u_sign_delay.u_sign0.u_macro``
        (277.4, 139.2 um), limit 2.0%, estimate
-     - T21
+     - T23
      - ``shift_ir.py``
    * - Slice drop, shift, at 1.25 x shift power (VDD / VSS)
-     - 0.731 / 0.736%, limit 3%, estimate
-     - T21 with R12
+     - 0.732 / 0.737%, limit 3%, estimate
+     - T23 with R14
      - ``shift_ir.py``
    * - Drop maps, functional
      - ``drop_firn_ddm_func.png``, ``drop_dematch_partition_func.png``
-     - T21, R12
+     - T23, R14
      - ``drop_map.py`` on sign-off's node voltages
    * - Drop maps, shift
      - ``drop_firn_ddm_shift.png``, ``drop_dematch_partition_shift.png``
-     - T21, R12
+     - T23, R14
      - ``drop_map.py`` on the script's node voltages
 
 The feed points are those of a 50 um bump grid centred on the top's outline,
